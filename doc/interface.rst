@@ -234,8 +234,8 @@ before its word has moved, and ``hgtK_data`` is stable while valid waits.
 * ``rst_n`` is low, or the core domain has not yet left reset,
 * the stream is stopped (after reset, after a flush, after ``ABORT`` and
   until the next ``START``),
-* the partitions are not running (powered down, powering up or down, in a
-  power-off drain, or under BIST),
+* the partitions are not running (powered down, powering up or down, or
+  under BIST),
 * tap K's FIFO is full,
 * the stream is draining (after ``FLUSH`` or a power-off request) and tap K
   has already delivered the last pixel of the frame in progress.
@@ -286,14 +286,21 @@ of the frame in progress has been accepted on every tap, and then sends
 flush beats until every height of the frame has left the partitions (FLUSH
 state). The state then becomes STOPPED and ``IRQ_STATUS.FLUSH_DONE`` is
 set. If the frame position is at row 0, column 0 when ``FLUSH`` arrives,
-the flush starts at once. ``FLUSH`` is refused in any state but RUN.
+the flush starts at once, and if no pixel has been popped since ``START``
+the state returns to STOPPED with no flush beats. ``FLUSH`` is refused in
+any state but RUN. Words that a tap had already delivered of the next
+frame before the drain began stay in its FIFO and are dropped at the next
+``START``.
 
-``ABORT`` abandons the stream in any state. Pixel popping stops, the
-partitions are isolated and held in reset for 16 cycles, released, and
-then the tap FIFOs are emptied and the state becomes STOPPED. Heights that
-had already reached the output FIFOs are delivered. Heights still inside
-the partitions are lost. ``ABORT`` also ends a BIST run with the aborted
-code. It is refused when the partitions are off or powering up.
+``ABORT`` abandons the stream in any state. The state becomes STOPPED at
+once and popping stops. The partitions are isolated for one cycle, held in
+reset for 16 cycles and released for two cycles before isolation falls,
+and the tap FIFOs are emptied. Heights that had already reached the output
+FIFOs are delivered. Heights still inside the partitions are lost.
+``ABORT`` also ends a BIST run with the aborted code. It is taken with no
+further effect while the partitions are being isolated or reset for a
+power-down or an earlier ``ABORT``, and it is refused while they are off
+or powering up.
 
 The frame is ``FRAME_HEIGHT`` rows of 512 pixels. Frame edges are counted
 from ``START``, so the row after the last row of a frame is row 0 of the
@@ -307,12 +314,12 @@ AXI4-Lite and reach the pixel pipeline only through the shadow. Software
 writes a complete set and then writes ``CTRL.APPLY``, which sets
 ``STATUS.APPLY_PENDING``. At the next frame start, the shadow copies every
 configuration register as it is in that cycle, ``APPLY_PENDING`` clears and
-``STATUS.CFG_LOADED`` is set. A frame start is the cycle in which the
-pixel of row 0, column 0 is popped from the tap FIFOs. Every pixel of a
+``STATUS.CFG_LOADED`` is set. A frame start is the ``clk`` edge at
+which the alignment controller registers its pop of row 0, column 0. Every pixel of a
 frame is processed with the configuration loaded at that frame's start. A
 configuration written while ``APPLY_PENDING`` is 1 is taken if it is in the
 registers at that frame start. ``FRAME_HEIGHT`` values below 2 are used as
-2.
+2, and the register reads back as written.
 
 A write of ``CTRL.APPLY`` in the same ``s_axi_aclk`` cycle as the shadow's
 load is seen by the register file leaves ``APPLY_PENDING`` set, for the
@@ -364,6 +371,11 @@ Power control
 
 The two asynchronous inputs pass a two-stage synchroniser first. Once seen,
 an off request is carried through to the off step even if it falls again.
+An off request that arrives while the reset is held for a power-up goes to
+the off step at once, and one that arrives in the two release cycles goes
+through one reset cycle to the off step. A flush made for a power-off
+request also sets ``IRQ_STATUS.FLUSH_DONE``. ``PWR_ON`` is set only by a
+power-up, not by the restart after ``ABORT``.
 While the stream is in RUN the drain waits for the frame in progress to
 complete, which needs the phase engine to finish the frame. Software sees
 the request in ``IRQ_STATUS.PWR_REQ`` and can end the frame at once with
@@ -386,7 +398,8 @@ stream is STOPPED, BIST is idle and no off request is pending, and is
 refused otherwise. While it runs, ``STATUS.BIST_BUSY`` is 1, taps are not
 ready and ``START`` is refused. A run takes 5,200 cycles or less.
 ``BIST_RESULT`` then holds a code for each SRAM and ``IRQ_STATUS.BIST_DONE``
-is set.
+is set. ``BIST_RESULT`` reads 0 while a run is busy. The sequencer has no
+time-out, so a run that never ends is stopped by ``ABORT``.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +527,10 @@ A write of ``CTRL`` issues the commands whose bits are 1. ``APPLY`` is
 always taken. Of the others, only the highest in the order ``ABORT``,
 ``FLUSH``, ``START``, ``BIST`` is issued, and each other one set in the same
 write is refused. A refused command has no effect except setting
-``IRQ_STATUS.CMD_ERROR``. A command written while ``STATUS.CORE_RESET`` is 1
-is refused. A command reaches the core two ``clk`` cycles after its write
+``IRQ_STATUS.CMD_ERROR``. A command other than ``APPLY`` written while
+``STATUS.CORE_RESET`` is 1 is refused. ``CORE_RESET`` rises with the core
+reset and falls two ``s_axi_aclk`` edges after the core domain leaves
+reset. A command reaches the core two ``clk`` cycles after its write
 is accepted and is refused or taken there under the rules of *Stream
 control*, *Power control* and *Built-in self-test*.
 
@@ -527,7 +542,8 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - AXI read and write of one address accepted in the same cycle
+   * - AXI read address handshake in the cycle whose closing edge writes
+       the same register
      - the read returns the value before the write
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle its event sets it
      - the bit stays set
@@ -553,14 +569,17 @@ Where requests meet
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave takes one write and one read at a time. ``AWREADY`` and
-``WREADY`` rise together, in the cycle where both ``AWVALID`` and
-``WVALID`` are high and no write response is waiting. ``BVALID`` rises in
-the next cycle. ``ARREADY`` is high when ``ARVALID`` is high and no read
-data is waiting, and ``RVALID`` rises in the next cycle. The interface
-accepts transfers from the first ``s_axi_aclk`` edge after
-``s_axi_aresetn`` rises. While ``s_axi_aresetn`` is low every ready and
-valid output is low.
+The slave takes one write and one read at a time, and its ready outputs
+come from registers. ``AWREADY`` is high while the slave holds no write
+address and no write response is waiting, and ``WREADY`` likewise for
+write data, so the address and the data may arrive in either order or
+together. The register is written at the edge where the slave holds both,
+and ``BVALID`` rises in the next cycle. ``ARREADY`` is high while no read
+data is waiting, and ``RVALID`` rises in the cycle after the address
+handshake. While ``s_axi_aresetn`` is low every ready and valid
+output is low. The ready outputs rise at the first ``s_axi_aclk`` edge with
+``s_axi_aresetn`` high, so a master that raises a valid after that edge, as
+the protocol requires, completes its handshake at the next edge.
 
 Resets
 ------

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who worked concrete cases through it. Each finding below was shown
+with a failing case, and the specification was changed to fix it. A second
+reading of the plan against the requirements gave the findings S1 to S5.
+The test column names the testbench run (``+test=NAME``) or the flow run
+that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The controller saw each FIFO's "holds a word" flag two registers
+       late, so a row of 512 pixels followed by a pause gave 514 or 515
+       pops, and an 8-word output FIFO could be asked to hold 13.
+     - high
+     - Credit counts for every tap FIFO and output FIFO; pops only when
+       all eight are above zero.
+     - ``gaps``
+   * - R2
+     - A power-down mid-stream went on popping pixels into isolated
+       partitions with tap ready high, and a core reset raised tap ready
+       while the partitions were still in reset.
+     - high
+     - Pops, flush beats and tap ready are gated by the power
+       controller's running flag. Power-down waits for a flushed frame
+       boundary. The frame position restarts with the partitions.
+     - ``power``, ``resets``
+   * - R3
+     - A flush of 512 beats left the last D heights of the stream inside
+       the pipeline, where they were lost at power-off.
+     - high
+     - The flush is 512 + D beats and starts once the frame is complete.
+     - ``flush``
+   * - R4
+     - Coefficients loaded at the first pop of frame F + 1 were applied to
+       frame F's last row, which was still the window's centre.
+     - high
+     - A frame-start token travels with the frame's first centre pixel,
+       and each stage loads its fields as the token passes.
+     - ``config``
+   * - R5
+     - A frame start between two coefficient writes merged heights from
+       mismatched polynomials, and an AXI reset sent reset values to the
+       shadow at the next frame start.
+     - high
+     - The shadow loads only at the first frame start after ``APPLY``. An
+       AXI reset clears a pending apply and leaves the shadow.
+     - ``config``, ``resets``
+   * - R6
+     - The row store had no code for "no height", so a rejected corner
+       was copied down the frame as valid heights.
+     - high
+     - 0x8000 means no height in the row store and on the lanes. The
+       converter and merger never produce it.
+     - ``edges``
+   * - R7
+     - BIST could change ``A_BIST_EN`` during a functional access, and
+       with the partitions off the clamped ``bist_fail`` read as a pass.
+     - high
+     - BIST starts only with the strips running and the stream stopped.
+       ``A_MEN`` and ``A_BIST_MEN`` are low around every change of
+       ``A_BIST_EN``. A cut run reports the aborted code.
+     - ``bist``
+   * - R8
+     - Shifting a 0 through the power controller's reset register or a
+       reset synchroniser reset the partitions and erased their chains.
+     - high
+     - In test mode the ``rst_n`` pin is the partitions' reset and every
+       synchronised reset in the top.
+     - scan shift simulation
+   * - R9
+     - With ``aclk`` at 14.285 ns the timer paired ``clk`` and ``aclk``
+       edges 1 ps apart and every crossing failed by its whole delay.
+     - high
+     - ``aclk`` is 14.284 ns, exactly twice the ``clk`` period.
+     - first top timing report
+   * - R10
+     - Twelve VSS taps fed the IR analysis at points that the head does
+       not provide and showed too little drop.
+     - medium
+     - Six TopMetal2 taps a rail, VSS's three on each edge.
+     - top IR map of VSS
+   * - R11
+     - Sixteen FIFO entries could not absorb 12 cycles of tap skew,
+       because the loop is five registers and ready needs a free entry.
+     - medium
+     - The specification derives the skew absorbed, exactly 10 cycles.
+     - ``skew``
+   * - S1
+     - A core reset in mid-traffic restarted the frame position while the
+       phase engine went on, so each tap's next word was taken as column 0
+       and the lanes stayed misaligned with no error shown.
+     - high
+     - After a core reset the stream is stopped until ``START``, which
+       empties the tap FIFOs. The phase engine must restart all taps at
+       row 0, column 0.
+     - ``resets``
+   * - S2
+     - Pixels of the next frame that arrived while the power controller
+       withdrew its running flag were popped into isolated partitions, and
+       every later pixel was two columns off.
+     - high
+     - A stop request drains the stream to a flushed frame boundary. Each
+       tap's ready falls once that tap has delivered the frame's last
+       pixel, and the alignment controller acknowledges only with pops held
+       and no beat in flight.
+     - ``power``
+   * - S3
+     - A power-off request could wait for ever for a frame boundary when
+       the phase engine stopped mid-frame or no flush was sent.
+     - high
+     - The request itself drains and flushes the stream. ``ABORT`` ends an
+       incomplete frame, and ``IRQ_STATUS.PWR_REQ`` tells software that a
+       request waits.
+     - ``power``
+   * - S4
+     - Port budgets timed from the block's own clock arrival sign off
+       clean whatever latency the neighbours' registers have, so a 2 ns
+       latency difference breaks hold in silicon unseen.
+     - high
+     - The interface states the clock arrival of the port registers at
+       each corner, which the neighbours must match within the stated
+       window.
+     - clock tree reports (not built yet)
+   * - S5
+     - After a core reset the strips ran on reset coefficients while the
+       registers showed the applied configuration and no apply was
+       pending.
+     - medium
+     - A core reset clears ``CFG_LOADED``, and ``START`` is refused until
+       a configuration has been applied again.
+     - ``resets``

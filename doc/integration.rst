@@ -1,0 +1,82 @@
+Integration
+===========
+
+Jadraque-HMG is delivered as a hard block with its own power domains. This
+document lists what the chip around it must provide and what it receives.
+The behaviour at the ports is specified in the interface document.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Voltage
+     - Feeds
+     - Taps on TopMetal2
+   * - VDD_AON
+     - 1.2 V
+     - the top: FIFOs, register file, power controller, clamps
+     - six on the north edge
+   * - VDD_MRG
+     - 1.2 V, switched by the head's power controller
+     - the four partitions and their SRAMs
+     - six on the south edge
+   * - VSS
+     - 0 V
+     - both domains
+     - three on the north edge and three on the south edge
+
+The rail switch is outside the block. It must switch VDD_MRG only while
+``pwr_off_ack`` is high, and raise ``pwr_good`` once the rail is within its
+operating range. TopMetal2 carries power only, so no signal of the chip
+may cross the block on TopMetal2 and nothing else may be routed over it
+there.
+
+Power intent
+------------
+
+The UPF of the block (``upf/jadraque_hmg.upf``) has the domains PD_AON
+(the top) and PD_MRG (the partitions ``u_strip0`` to ``u_strip3``).
+Isolation is done by clamps that are part of the RTL: an AND gate on
+VDD_AON for every partition output, enabled low by the power controller's
+isolation register. The chip's UPF must not add isolation cells on these
+outputs and must keep the block's always-on nets out of any other switched
+domain.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``s_axi_aclk`` must come from the same source, with
+``s_axi_aclk`` at exactly half the frequency and its rising edges on every
+other rising edge of ``clk``. The block times the two clocks as one
+synchronous system and has no synchroniser between them, so a phase
+offset between them at the block's pins is taken out of the paths between
+the register file and the core.
+
+``rst_n`` may be asserted at any time and released at any time; the block
+releases it internally through a synchroniser. ``s_axi_aresetn`` must
+follow the AXI rule and be released synchronously to ``s_axi_aclk``.
+``pwr_off_req`` and ``pwr_good`` are asynchronous.
+
+Links
+-----
+
+The tap and height links share ``clk`` with the phase engine and the
+downstream measurement block. The port budgets of the specification
+(Budgets) hold when the neighbours' link registers are clocked at the same
+time as the block's port registers. After every core reset, and after a
+flush or ``ABORT``, the phase engine must restart all four taps at row 0,
+column 0 once software has issued ``START``, and must drop any pixel that
+it had not delivered.
+
+Test
+----
+
+``test_mode`` is static in a test: 0 in the application. With
+``test_mode`` at 1 the clamps pass, the ``rst_n`` pin resets the partitions
+and the top directly, and ``scan_en`` shifts the twelve chains
+(``scan_in[K]`` to ``scan_out[K]``). Chains 0 to 10 are clocked by
+``clk`` and chain 11 by ``s_axi_aclk``; both clocks run at 25 MHz during
+shift. Memory BIST runs in the application through ``CTRL.BIST``.
