@@ -65,7 +65,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=skew",
+      "+test=edges",
+      "+test=resets",
+      "+test=config",
+      "+test=flush",
+      "+test=power",
+      "+test=bist",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -65,8 +65,13 @@ Links
 
 The tap and height links share ``clk`` with the phase engine and the
 downstream measurement block. The port budgets of the specification
-(Budgets) hold when the neighbours' link registers are clocked at the same
-time as the block's port registers. After every core reset, and after a
+(Budgets) count from the mean clock arrival at the block's port registers,
+so they hold only when the neighbours' link registers are clocked at that
+same arrival. The neighbours must match it within 0.3 ns at every corner,
+which is the window that the block itself keeps between its port registers
+and their mean. The arrival for each corner is measured on the block's
+clock tree and stated here once the tree has been built; until then the
+links are unchecked against the neighbours. After every core reset, and after a
 flush or ``ABORT``, the phase engine must restart all four taps at row 0,
 column 0 once software has issued ``START``, and must drop any pixel that
 it had not delivered.

@@ -287,7 +287,8 @@ flush beats until every height of the frame has left the partitions (FLUSH
 state). The state then becomes STOPPED and ``IRQ_STATUS.FLUSH_DONE`` is
 set. If the frame position is at row 0, column 0 when ``FLUSH`` arrives,
 the flush starts at once, and if no pixel has been popped since ``START``
-the state returns to STOPPED with no flush beats. ``FLUSH`` is refused in
+the state returns to STOPPED with no flush beats and ``FLUSH_DONE`` is
+set. ``FLUSH`` is refused in
 any state but RUN. Words that a tap had already delivered of the next
 frame before the drain began stay in its FIFO and are dropped at the next
 ``START``.
@@ -300,7 +301,8 @@ FIFOs are delivered. Heights still inside the partitions are lost.
 ``ABORT`` also ends a BIST run with the aborted code. It is taken with no
 further effect while the partitions are being isolated or reset for a
 power-down or an earlier ``ABORT``, and it is refused while they are off
-or powering up.
+or powering up. ``STATUS.RUNNING`` is 0 from the ``ABORT`` until isolation
+falls again.
 
 The frame is ``FRAME_HEIGHT`` rows of 512 pixels. Frame edges are counted
 from ``START``, so the row after the last row of a frame is row 0 of the
@@ -377,7 +379,9 @@ through one reset cycle to the off step. A flush made for a power-off
 request also sets ``IRQ_STATUS.FLUSH_DONE``. ``PWR_ON`` is set only by a
 power-up, not by the restart after ``ABORT``.
 While the stream is in RUN the drain waits for the frame in progress to
-complete, which needs the phase engine to finish the frame. Software sees
+complete, which needs the phase engine to finish the frame. A request that
+finds the frame position at row 0, column 0 flushes at once, as ``FLUSH``
+does. Software sees
 the request in ``IRQ_STATUS.PWR_REQ`` and can end the frame at once with
 ``ABORT``, after which the power-down proceeds. If ``pwr_good`` falls in
 any step but off, isolation and the partition reset are asserted in the
