@@ -23,3 +23,9 @@ sdc = ["constraints/hmg_strip/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/hmg_strip/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_en and test_mode are 0 in the application"

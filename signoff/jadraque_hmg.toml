@@ -28,3 +28,9 @@ sdc = ["constraints/jadraque_hmg/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/jadraque_hmg/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_en and test_mode are 0 in the application"

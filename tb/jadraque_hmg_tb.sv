@@ -58,6 +58,7 @@ module jadraque_hmg_tb;
   localparam int STYLE_EDGES = 1;
   localparam int STYLE_RANDOM = 2;
   localparam int STYLE_POSITION = 3;
+  localparam int STYLE_BOUNDS = 4;
 
   localparam int FOREVER = 32'h7FFF_FFFF;
 
@@ -757,6 +758,15 @@ module jadraque_hmg_tb;
     return 40 + ((column * 3 + row * 37 + strip * 91 + projector * 53) % 170) + $urandom_range(8);
   endfunction
 
+  // rising phase along the row, dense at both ends, so every residual is within 0xFFFF
+  function automatic int sweep_phase(int column);
+    if (column < 64)
+      return column;
+    if (column < COLUMNS - 64)
+      return 64 + (column - 64) * 170;
+    return 65535 - (COLUMNS - 1 - column);
+  endfunction
+
   function automatic tap_word_t pixel_word(int style, int strip, int frame, int row, int column,
                                            int rows);
     int phase [2];
@@ -764,6 +774,13 @@ module jadraque_hmg_tb;
     case (style)
       STYLE_RANDOM: begin
         return {16'($urandom), 32'($urandom)};
+      end
+      // one projector passes alone in two rows of three, both in the third
+      STYLE_BOUNDS: begin
+        phase[0] = sweep_phase(column);
+        phase[1] = phase[0];
+        level[0] = (row % 3 == 1) ? 0 : 100 + $urandom_range(150);
+        level[1] = (row % 3 == 0) ? 0 : 100 + $urandom_range(150);
       end
       STYLE_POSITION: begin
         phase[0] = 2 * ((strip << 13) | ((frame & 3) << 11) | ((row & 3) << 9) | column);
@@ -1171,6 +1188,7 @@ module jadraque_hmg_tb;
     config_t configs [$];
     int styles [$];
     config_t cfg;
+    logic [2:0][15:0] bounds [$];
 
     cfg = smooth_config(4);
     configs.push_back(cfg);
@@ -1196,6 +1214,29 @@ module jadraque_hmg_tb;
     cfg.lap_max1 = 16'hFFFF;
     configs.push_back(cfg);
     styles.push_back(STYLE_RANDOM);
+
+    // Horner steps that land on and around both saturation bounds, listed as a2, a1, a0
+    bounds.push_back('{16'h0000, 16'h8002, 16'h0000});
+    bounds.push_back('{16'h0000, 16'h7FFE, 16'h0001});
+    bounds.push_back('{16'h0000, 16'h8001, 16'hFFFF});
+    bounds.push_back('{16'h0000, 16'h7FFF, 16'h0002});
+    bounds.push_back('{16'hFFFC, 16'h8004, 16'h0000});
+    bounds.push_back('{16'h0004, 16'h7FFD, 16'h0000});
+    bounds.push_back('{16'h0000, 16'h0000, 16'h8002});
+    bounds.push_back('{16'h0000, 16'h0001, 16'h7FFE});
+    foreach (bounds[i]) begin
+      cfg = smooth_config(3);
+      cfg.coef0 = '0;
+      cfg.coef1 = '0;
+      for (int k = 0; k <= 2; k++) begin
+        cfg.coef0[k] = bounds[i][k];
+        cfg.coef1[k] = bounds[(i + 1) % bounds.size()][k];
+      end
+      cfg.lap_max0 = 16'hFFFF;
+      cfg.lap_max1 = 16'hFFFF;
+      configs.push_back(cfg);
+      styles.push_back(STYLE_BOUNDS);
+    end
 
     // everything passes but saturation, with no agreement allowed
     cfg = smooth_config(0);
@@ -1304,6 +1345,27 @@ module jadraque_hmg_tb;
     wait_sent(frame_end[1], 20000, "after core reset");
     flush_and_check("stream after core reset");
     lane_counts_match("after core reset");
+
+    // core reset in mid-row with every lane taking, then an exact stream
+    for (int row = 1; row <= 2; row++) begin
+      begin_stream();
+      add_frame(first, STYLE_SMOOTH);
+      start_stream(first);
+      wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, "before mid-row core reset");
+      core_reset_assert();
+      wait_clk(3);
+      core_reset_release();
+      power_up_wait("power-up after mid-row core reset");
+      begin_stream();
+      add_frame(first, STYLE_EDGES);
+      add_frame(first, STYLE_SMOOTH);
+      command(CMD_APPLY);
+      command(CMD_START);
+      wait_status(STREAM_MASK, STREAM_RUN, 200, "START after mid-row core reset");
+      wait_sent(frame_end[1], 20000, "after mid-row core reset");
+      flush_and_check($sformatf("stream after core reset in row %0d", row));
+      lane_counts_match("after mid-row core reset");
+    end
 
     // register reset with the stream running and an apply pending
     second = smooth_config(3);
@@ -1499,12 +1561,33 @@ module jadraque_hmg_tb;
     flush_and_check("apply collision");
   endtask
 
+  // ABORT in mid-row with every lane taking, then a stream that must come out exact
+  task automatic abort_mid_row(input config_t cfg, input int row, input string what);
+    begin_stream();
+    add_frame(cfg, STYLE_SMOOTH);
+    start_stream(cfg);
+    wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, what);
+    command_checked(CMD_ABORT, 1'b0, what);
+    wait_status(STREAM_MASK, STREAM_STOPPED, 2000, what);
+    discard_stream();
+    power_up_wait(what);
+    begin_stream();
+    add_frame(cfg, STYLE_EDGES);
+    add_frame(cfg, STYLE_SMOOTH);
+    command(CMD_START);
+    wait_sent(frame_end[1], 20000, what);
+    flush_and_check({"stream after ", what});
+  endtask
+
   // end of stream after frames of several heights, and FLUSH in mid-frame
   task automatic test_flush();
     config_t configs [$];
     int styles [$];
     config_t cfg;
     logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint base_edge;
 
     for (int rows = 2; rows <= 7; rows += (rows < 3) ? 1 : 2) begin
       configs.push_back(smooth_config(rows));
@@ -1564,6 +1647,10 @@ module jadraque_hmg_tb;
     wait_sent(frame_end[0], 20000, "after abort");
     flush_and_check("stream after ABORT");
 
+    // ABORT while real centre pixels are in flight
+    abort_mid_row(cfg, 1, "ABORT in row 1");
+    abort_mid_row(cfg, 2, "ABORT in row 2");
+
     // FLUSH before any pixel gives no heights
     begin_stream();
     command(CMD_START);
@@ -1572,6 +1659,23 @@ module jadraque_hmg_tb;
     wait_status(STREAM_MASK, STREAM_STOPPED, 200, "FLUSH with no pixels");
     close_stream(-1, "FLUSH with no pixels");
     expect_irq(IRQ_CMD_ERROR, 1'b0, "FLUSH with no pixels");
+    clear_irq();
+
+    // a second and a third ABORT while the first one resets the partitions
+    command(CMD_START);
+    wait_status(STREAM_MASK, STREAM_RUN, 200, "START before repeated ABORT");
+    clear_irq();
+    @(posedge s_axi_aclk);
+    base_edge = aclk_cycle + 2;
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      axi_write_at(REG_CTRL, CMD_ABORT, 4'hF, base_edge + 3 * repeat_index, response, accepted);
+      if (accepted != base_edge + 3 * repeat_index)
+        fail("bench: repeated ABORT not accepted on its edge");
+    end
+    wait_clk(20);
+    expect_irq(IRQ_CMD_ERROR, 1'b0, "ABORT during the reset of an earlier ABORT");
+    power_up_wait("restart after repeated ABORT");
+    expect_irq(IRQ_PWR_ON, 1'b0, "restart after repeated ABORT");
     clear_irq();
 
     // START with BIST in one write: START is taken, BIST refused
@@ -1590,7 +1694,12 @@ module jadraque_hmg_tb;
   task automatic test_power();
     config_t cfg;
     logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    logic [31:0] refused [$];
+    int flush_offset;
     cfg = smooth_config(4);
+    refused = '{CMD_START, CMD_ABORT, CMD_BIST};
 
     // request in mid-row, the phase engine finishes the frame
     begin_stream();
@@ -1608,14 +1717,32 @@ module jadraque_hmg_tb;
     expect_irq(IRQ_PWR_REQ, 1'b1, "power-down mid-row");
     expect_irq(IRQ_PWR_OFF, 1'b1, "power-down mid-row");
     command_checked(CMD_START, 1'b1, "START while powered down");
+    command_checked(CMD_ABORT, 1'b1, "ABORT while powered down");
+
+    // Every command is refused where it reaches the core, so CMD_ERROR sets on the same edge.
+    refusal_edge(CMD_FLUSH, flush_offset);
+    foreach (refused[i]) begin
+      int offset;
+      refusal_edge(refused[i], offset);
+      if (offset != flush_offset)
+        fail($sformatf("CMD_ERROR of refused command %02h set after %0d edges, of FLUSH after %0d",
+                       refused[i], offset, flush_offset));
+    end
     pwr_good = 1'b0;
     wait_clk(50);
     pwr_good = 1'b1;
     wait_clk(5);
     clear_irq();
+
+    // The ABORT reaches the core about 12 cycles after the request falls, inside the 16-cycle
+    // hold that follows the synchroniser.
+    @(posedge s_axi_aclk);
+    settle();
     pwr_off_req = 1'b0;
+    axi_write_at(REG_CTRL, CMD_ABORT, 4'hF, aclk_cycle + 5, response, accepted);
     wait_ack(1'b0, 200, "power-up");
     power_up_wait("power-up");
+    expect_irq(IRQ_CMD_ERROR, 1'b1, "ABORT during the power-up hold");
     expect_irq(IRQ_PWR_ON, 1'b1, "power-up");
     begin_stream();
     add_frame(cfg, STYLE_SMOOTH);
@@ -1813,6 +1940,125 @@ module jadraque_hmg_tb;
     lane_counts_match("bist");
   endtask
 
+  // A write driven here rather than through the master, with its own order of handshakes.
+  // The data bus carries the inverted value until WVALID rises, so a register written before
+  // its data arrives reads back wrong.
+  task automatic write_in_order(input logic [11:0] address, input logic [31:0] data,
+                                input int address_delay, input int data_delay,
+                                input int response_delay, input string what);
+    bit address_done;
+    bit data_done;
+    int cycle;
+
+    axi_begin(0);
+    s_axi_awaddr = address;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = address_delay == 0;
+    s_axi_wvalid = data_delay == 0;
+    s_axi_wdata = s_axi_wvalid ? data : ~data;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycle = 0;
+    while (!(address_done && data_done) && cycle <= 40) begin
+      @(posedge s_axi_aclk);
+      cycle++;
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1'b1;
+      if (s_axi_bvalid)
+        fail($sformatf("%s: write response before the write was accepted", what));
+      settle();
+      s_axi_awvalid = !address_done && cycle >= address_delay;
+      s_axi_wvalid = !data_done && cycle >= data_delay;
+      s_axi_wdata = s_axi_wvalid ? data : ~data;
+    end
+    if (!(address_done && data_done)) begin
+      fail($sformatf("%s: write never accepted", what));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      return;
+    end
+
+    // response held back by BREADY
+    for (int wait_index = 0; wait_index <= response_delay; wait_index++) begin
+      if (wait_index == response_delay)
+        s_axi_bready = 1'b1;
+      @(posedge s_axi_aclk);
+      if (!s_axi_bvalid)
+        fail($sformatf("%s: no write response %0d cycles after acceptance", what,
+                       wait_index + 1));
+      else if (s_axi_bresp !== 2'b00)
+        fail($sformatf("%s: write answered %b", what, s_axi_bresp));
+      if (s_axi_awready || s_axi_wready)
+        fail($sformatf("%s: ready high while a write response waits", what));
+      settle();
+    end
+    s_axi_bready = 1'b0;
+    expect_reg(address, 32'hFFFF_FFFF, data, what);
+  endtask
+
+  // a second write offered while the response of the first waits on BREADY
+  task automatic writes_back_to_back(input logic [11:0] first_address,
+                                     input logic [31:0] first_data,
+                                     input logic [11:0] second_address,
+                                     input logic [31:0] second_data);
+    int responses;
+    int cycle;
+    bit second_done;
+
+    axi_begin(0);
+    s_axi_awaddr = first_address;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    @(posedge s_axi_aclk);
+    if (!(s_axi_awready && s_axi_wready))
+      fail("back-to-back: first write not accepted at once");
+    settle();
+    s_axi_awaddr = second_address;
+    s_axi_wdata = second_data;
+
+    // the second write must wait while the first response is not taken
+    for (int hold = 0; hold < 4; hold++) begin
+      @(posedge s_axi_aclk);
+      if (s_axi_awready || s_axi_wready)
+        fail("back-to-back: second write taken while the first response waits");
+      if (!s_axi_bvalid)
+        fail("back-to-back: first response dropped while BREADY was low");
+      settle();
+    end
+    s_axi_bready = 1'b1;
+
+    responses = 0;
+    second_done = 1'b0;
+    cycle = 0;
+    while (responses < 2 && cycle < 20) begin
+      @(posedge s_axi_aclk);
+      cycle++;
+      if (s_axi_bvalid) begin
+        responses++;
+        if (s_axi_bresp !== 2'b00)
+          fail($sformatf("back-to-back: response %0d was %b", responses, s_axi_bresp));
+        if (responses == 2 && !second_done)
+          fail("back-to-back: second response before the second write was accepted");
+      end
+      if (s_axi_awvalid && s_axi_awready && s_axi_wready)
+        second_done = 1'b1;
+      settle();
+      s_axi_awvalid = !second_done;
+      s_axi_wvalid = !second_done;
+    end
+    if (responses != 2)
+      fail($sformatf("back-to-back: %0d responses for two writes", responses));
+    s_axi_bready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    expect_reg(first_address, 32'hFFFF_FFFF, first_data, "back-to-back first write");
+    expect_reg(second_address, 32'hFFFF_FFFF, second_data, "back-to-back second write");
+  endtask
+
   // register map
   typedef struct {
     logic [11:0] address;
@@ -1955,25 +2201,35 @@ module jadraque_hmg_tb;
     write_reg(REG_FRAME_HEIGHT, 32'd480);
     write_reg(REG_MOD_MIN, 32'h1010);
 
+    // address and data in either order or together, and a response held back
+    write_in_order(REG_DIS_MAX, 32'h0000_1357, 0, 0, 0, "address and data together");
+    write_in_order(REG_LAP_MAX0, 32'h0000_2468, 0, 3, 0, "address before data");
+    write_in_order(REG_LAP_MAX1, 32'h0000_0ACE, 4, 0, 0, "data before address");
+    write_in_order(REG_MOD_MIN, 32'h0000_3C5A, 2, 1, 3, "response held back");
+    writes_back_to_back(REG_DIS_MAX, 32'h0000_9ABC, REG_LAP_MAX0, 32'h0000_4321);
+    write_reg(REG_DIS_MAX, 32'h0200);
+    write_reg(REG_LAP_MAX0, 32'h0400);
+    write_reg(REG_LAP_MAX1, 32'h0400);
+    write_reg(REG_MOD_MIN, 32'h1010);
+
     w1c_collision();
   endtask
 
-  // write of 1 to CMD_ERROR in the cycle a refused FLUSH sets it
-  task automatic w1c_collision();
+  // s_axi_aclk edges from a refused command to the first read that shows CMD_ERROR
+  task automatic refusal_edge(input logic [31:0] bits, output int set_offset);
     int seen [int];
-    int first_set;
-    int set_offset;
     longint base_edge;
     logic [31:0] data;
     logic [1:0] response;
     longint accepted;
 
+    set_offset = -1;
     for (int phase = 0; phase < 2; phase++) begin
       clear_irq();
       @(posedge s_axi_aclk);
       base_edge = aclk_cycle;
       fork
-        axi_write_at(REG_CTRL, CMD_FLUSH, 4'hF, base_edge + 1, response, accepted);
+        axi_write_at(REG_CTRL, bits, 4'hF, base_edge + 1, response, accepted);
         for (int poll = 0; poll < 8; poll++) begin
           logic [1:0] read_response;
           longint read_accepted;
@@ -1982,21 +2238,31 @@ module jadraque_hmg_tb;
           if (!seen.exists(int'(read_accepted - base_edge)))
             seen[int'(read_accepted - base_edge)] = data[IRQ_CMD_ERROR];
           else if (seen[int'(read_accepted - base_edge)] != data[IRQ_CMD_ERROR])
-            fail("CMD_ERROR sets at different edges for identical commands");
+            fail($sformatf("CMD_ERROR sets at different edges for identical commands %02h", bits));
         end
       join
       if (accepted != base_edge + 1)
-        fail("bench: refused FLUSH not accepted on its edge");
+        fail("bench: refused command not accepted on its edge");
     end
-    first_set = -1;
     foreach (seen[offset])
-      if (first_set < 0 && seen[offset] == 1 && seen.exists(offset - 1) && seen[offset - 1] == 0)
-        first_set = offset;
-    if (first_set < 0) begin
-      fail("IRQ_STATUS.CMD_ERROR never set by a refused FLUSH");
+      if (set_offset < 0 && seen[offset] == 1 && seen.exists(offset - 1) && seen[offset - 1] == 0)
+        set_offset = offset - 1;
+    if (set_offset < 0)
+      fail($sformatf("IRQ_STATUS.CMD_ERROR never set by refused command %02h", bits));
+    clear_irq();
+  endtask
+
+  // write of 1 to CMD_ERROR in the cycle a refused FLUSH sets it
+  task automatic w1c_collision();
+    int set_offset;
+    longint base_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+
+    refusal_edge(CMD_FLUSH, set_offset);
+    if (set_offset < 0)
       return;
-    end
-    set_offset = first_set - 1;
     $display("CMD_ERROR sets %0d edges after the refused FLUSH is accepted", set_offset - 1);
 
     for (int shift = -1; shift <= 1; shift++) begin
