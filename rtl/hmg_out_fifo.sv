@@ -96,12 +96,18 @@ module hmg_out_fifo (
     end
   end
 
-  // heights delivered since the core reset
+  // heights delivered since the core reset, counted one cycle after the handshake to keep the ready input off the adder
+  logic read_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_seen <= 1'b0;
       delivered <= 32'd0;
-    end else if (read) begin
-      delivered <= delivered + 32'd1;
+    end else begin
+      read_seen <= read;
+      if (read_seen) begin
+        delivered <= delivered + 32'd1;
+      end
     end
   end
 

@@ -325,6 +325,17 @@ module hmg_regfile (
   logic [7:0]  read_group;
   logic [1:0]  read_index;
 
+  // lane counts come from the south band and are copied beside the read mux, so that the address-to-data path stays local
+  logic [3:0][31:0] lane_count_copy;
+
+  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      lane_count_copy <= '0;
+    end else begin
+      lane_count_copy <= lane_count;
+    end
+  end
+
   assign read_accept = s_axi_arvalid & s_axi_arready;
   assign read_next = read_accept | (s_axi_rvalid & ~s_axi_rready);
   assign read_word = s_axi_araddr[11:2];
@@ -353,7 +364,7 @@ module hmg_regfile (
         end else if (read_group == COEF1_WORD[9:2]) begin
           read_value = {16'd0, coef1_padded[16 * read_index +: 16]};
         end else if (read_group == LANE_COUNT_WORD[9:2]) begin
-          read_value = lane_count[read_index];
+          read_value = lane_count_copy[read_index];
         end
       end
     endcase
