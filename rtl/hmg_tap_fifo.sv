@@ -71,7 +71,7 @@ module hmg_tap_fifo (
   // head register and ring
   logic [47:0] ring [RING];
   logic [3:0]  write_index;
-  logic [3:0]  read_index;
+  logic [RING-1:0] read_select;
   logic [3:0]  ring_count;
   logic        head_valid;
   logic [4:0]  level;
@@ -113,17 +113,27 @@ module hmg_tap_fifo (
     assign ring[entry] = entry_data;
   end
 
+  // the read pointer is one-hot, so the head is an and-or of the entries with no decoder in front
+  logic [47:0] ring_head;
+
+  always_comb begin
+    ring_head = 48'd0;
+    for (int entry = 0; entry < RING; entry++) begin
+      ring_head = ring_head | (ring[entry] & {48{read_select[entry]}});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= 4'd0;
-      read_index <= 4'd0;
+      read_select <= RING'(1);
       ring_count <= 4'd0;
       head_valid <= 1'b0;
       strip_data <= 48'd0;
       level <= 5'd0;
     end else if (clear) begin
       write_index <= 4'd0;
-      read_index <= 4'd0;
+      read_select <= RING'(1);
       ring_count <= 4'd0;
       head_valid <= 1'b0;
       level <= 5'd0;
@@ -132,8 +142,8 @@ module hmg_tap_fifo (
         write_index <= (write_index == RING_LAST) ? 4'd0 : write_index + 4'd1;
       end
       if (from_ring) begin
-        read_index <= (read_index == RING_LAST) ? 4'd0 : read_index + 4'd1;
-        strip_data <= ring[read_index];
+        read_select <= {read_select[RING-2:0], read_select[RING-1]};
+        strip_data <= ring_head;
       end else if (bypass) begin
         strip_data <= tap_data;
       end
@@ -174,11 +184,18 @@ module hmg_tap_fifo (
   end
 
   // ready for the next cycle; a draining tap stops once it has left the frame in progress
+  // both outcomes are formed from registers, and tap_valid, which arrives late, only selects one
+  logic ready_if_write;
+  logic ready_if_idle;
+
+  assign ready_if_write = (level - 5'(read) < DEPTH - 5'd1) & ~(drain_q & ((frame ^ frame_last) != pop_frame_q));
+  assign ready_if_idle = (level - 5'(read) < DEPTH) & ~(drain_q & (frame != pop_frame_q));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_ready <= 1'b0;
     end else begin
-      tap_ready <= accept_q & ~clear & (level_next < DEPTH) & ~(drain_q & (frame_next != pop_frame_q));
+      tap_ready <= accept_q & ~clear & (write ? ready_if_write : ready_if_idle);
     end
   end
 
