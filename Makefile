@@ -1,0 +1,134 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# one place for the thread count, so that runs repeat exactly
+THREADS := 8
+export THREADS
+
+BUILD := build
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+LEVELS := hmg_strip jadraque_hmg
+MODES_hmg_strip := func bist shift
+MODES_jadraque_hmg := func off bist shift
+CORNERS := slow fast
+
+.PHONY: all flow ci early checks clean-flow $(LEVELS) FORCE
+all: flow checks
+
+# rtl file lists
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+FILES_hmg_strip ?= $(call json_files,designs/hmg_strip.json)
+FILES_jadraque_hmg ?= $(call json_files,design.json)
+
+# stage keys: a stage is redone when the content of its inputs changes, never on dates alone
+hash = $(firstword $(shell (echo $(1); sha256sum $(2) 2>/dev/null) | sha256sum))
+define KEYS
+KEY_$(1)_synth := $$(call hash,,flow/synth.tcl flow/$(1).tcl $$(FILES_$(1)))
+KEY_$(1)_floorplan := $$(call hash,$$(KEY_$(1)_synth) $$(foreach block,$(2),$$(KEY_$$(block)_views)),\
+  flow/common.tcl flow/$(1).tcl flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl \
+  constraints/$(1)/clocks.sdc constraints/$(1)/ports.sdc)
+KEY_$(1)_scan := $$(call hash,$$(KEY_$(1)_floorplan),flow/scan.tcl)
+KEY_$(1)_pdn := $$(call hash,$$(KEY_$(1)_scan),flow/pdn.tcl flow/pdn_$(1).tcl)
+KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl)
+KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl)
+KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
+KEY_$(1)_report := $$(call hash,$$(KEY_$(1)_place),flow/report.tcl constraints/$(1)/*.sdc)
+KEY_$(1)_greport := $$(call hash,$$(KEY_$(1)_gplace),flow/report.tcl constraints/$(1)/*.sdc)
+endef
+$(eval $(call KEYS,hmg_strip,))
+$(eval $(call KEYS,jadraque_hmg,hmg_strip))
+
+$(BUILD)/%.key: FORCE
+	@mkdir -p $(@D)
+	@echo $(KEY_$(subst /,_,$*)) | cmp -s - $@ || echo $(KEY_$(subst /,_,$*)) > $@
+
+# one stage of one level, timed, with its log kept; a name in the constraints that matches nothing fails the stage
+define RUN
+@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+@echo "$(1): $(2)"
+@start=$$(date +%s); \
+  if ! env LEVEL=$(1) BUILD=$(BUILD)/$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+    tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; \
+  fi; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/reports/$(2).time
+@! grep -E "STA-[0-9]+.* not found|FLOW FAIL" $(BUILD)/$(1)/logs/$(2).log
+endef
+
+define STAGE_RULES
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key
+	$$(call RUN,$(1),synth,FILES="$$(FILES_$(1))" $(YOSYS) -l $(BUILD)/$(1)/logs/synth.yosys.log -c flow/synth.tcl)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key | $(BUILD)/$(1)/1_synth.v $(foreach block,$(2),$(BUILD)/$(block)/views/$(block).lef)
+	$$(call RUN,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/scan.key | $(BUILD)/$(1)/2_floorplan.odb
+	$$(call RUN,$(1),scan,$(OPENROAD) flow/scan.tcl)
+$(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/pdn.key | $(BUILD)/$(1)/3_scan.odb
+	$$(call RUN,$(1),pdn,$(OPENROAD) flow/pdn.tcl)
+$(BUILD)/$(1)/5_gplace.odb: $(BUILD)/$(1)/gplace.key | $(BUILD)/$(1)/4_pdn.odb
+	$$(call RUN,$(1),gplace,$(OPENROAD) flow/gplace.tcl)
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/place.key | $(BUILD)/$(1)/5_gplace.odb
+	$$(call RUN,$(1),place,$(OPENROAD) flow/place.tcl)
+
+# timing and checks in every mode, setup at the slow corner and hold at the fast one
+$(BUILD)/$(1)/reports/place.done: $(BUILD)/$(1)/report.key | $(BUILD)/$(1)/6_place.odb
+	$$(foreach mode,$(MODES_$(1)),$$(foreach corner,$(CORNERS),\
+	  $$(call RUN,$(1),report_place_$$(mode)_$$(corner),STAGE=6_place MODE=$$(mode) CORNER=$$(corner) $(OPENROAD) flow/report.tcl)$$(newline)))
+	$$(call untimed,$(1),6_place,$(words $(MODES_$(1))))
+	@touch $$@
+$(BUILD)/$(1)/reports/gplace.done: $(BUILD)/$(1)/greport.key | $(BUILD)/$(1)/5_gplace.odb
+	$$(foreach mode,$(MODES_$(1)),\
+	  $$(call RUN,$(1),report_gplace_$$(mode),STAGE=5_gplace MODE=$$(mode) CORNER=slow $(OPENROAD) flow/report.tcl)$$(newline))
+	$$(call untimed,$(1),5_gplace,$(words $(MODES_$(1))))
+	@touch $$@
+
+$(1): $(BUILD)/$(1)/6_place.odb $(BUILD)/$(1)/reports/place.done
+endef
+# an endpoint that one mode leaves untimed is fine if another times it; one that no mode times fails
+define untimed
+@cat $(BUILD)/$(1)/reports/$(2)_*_slow.unconstrained | awk '/^  / { print $$1 }' | sort | uniq -c | awk '$$1 == $(3) { print $$2 }' \
+  > $(BUILD)/$(1)/reports/$(2).untimed
+@if [ -s $(BUILD)/$(1)/reports/$(2).untimed ]; then \
+  echo "$(1): endpoints that no mode times, see $(BUILD)/$(1)/reports/$(2).untimed"; exit 1; fi
+endef
+
+define newline
+
+
+endef
+$(eval $(call STAGE_RULES,hmg_strip,))
+$(eval $(call STAGE_RULES,jadraque_hmg,hmg_strip))
+
+# partition views for the top: abstract from the placed partition, liberty one corner a session
+$(BUILD)/hmg_strip/views/hmg_strip.lef: $(BUILD)/hmg_strip/views.key | $(BUILD)/hmg_strip/6_place.odb
+	$(call RUN,hmg_strip,views,$(OPENROAD) flow/views.tcl)
+	$(foreach corner,slow typ fast,$(call RUN,hmg_strip,views_$(corner),CORNER=$(corner) $(OPENROAD) flow/views.tcl)$(newline))
+
+flow: $(LEVELS)
+
+# floorplan and scan targets, and one damaged copy that the check must refuse
+check = env LEVEL=$(1) BUILD=$(BUILD)/$(1) ODB=$(2) $(OPENROAD) scripts/check_floorplan.tcl
+checks: $(BUILD)/hmg_strip/6_place.odb $(BUILD)/jadraque_hmg/6_place.odb
+	$(call check,hmg_strip,$(BUILD)/hmg_strip/6_place.odb)
+	$(call check,jadraque_hmg,$(BUILD)/jadraque_hmg/6_place.odb)
+
+check-refuses: $(BUILD)/hmg_strip/5_gplace.odb
+	@mkdir -p $(BUILD)/flow_scratch
+	env LEVEL=hmg_strip BUILD=$(BUILD)/hmg_strip ODB=$< OUT=$(BUILD)/flow_scratch/damaged.odb \
+	  $(OPENROAD) scripts/damage_floorplan.tcl > $(BUILD)/flow_scratch/damage.log 2>&1
+	if $(call check,hmg_strip,$(BUILD)/flow_scratch/damaged.odb) > $(BUILD)/flow_scratch/damaged_check.log 2>&1; then \
+	  echo "the floorplan check passed a rotated sram"; exit 1; fi
+	grep "FAIL orientation" $(BUILD)/flow_scratch/damaged_check.log
+
+# ci: the partition through global placement with its checks
+ci: $(BUILD)/hmg_strip/reports/gplace.done
+	$(call check,hmg_strip,$(BUILD)/hmg_strip/5_gplace.odb)
+	$(MAKE) check-refuses
+
+# constraints and taps against sign-off's early rules, on each level's placed database
+early: $(BUILD)/hmg_strip/6_place.odb $(BUILD)/jadraque_hmg/6_place.odb
+	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/6_place.odb
+	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/6_place.odb
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

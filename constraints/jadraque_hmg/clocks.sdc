@@ -1,0 +1,15 @@
+# core clock
+create_clock -name clk -period 7.142 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# register clock, exactly twice the core period with its rising edges on the core's, timed with clk as one system
+create_clock -name aclk -period 14.284 [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 0.2 [get_clocks aclk]
+set_clock_uncertainty -hold 0.05 [get_clocks aclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

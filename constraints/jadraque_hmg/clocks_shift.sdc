@@ -1,0 +1,13 @@
+# both clock pins shift at 25 MHz
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name aclk -period 40.0 [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 0.2 [get_clocks aclk]
+set_clock_uncertainty -hold 0.05 [get_clocks aclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,10 @@
+# partitions off: scan stays off, so the clamp enable follows the isolation register
+set_case_analysis 0 [get_ports test_mode]
+# shift is off, so every scan flop captures its functional input
+set_case_analysis 0 [get_ports scan_en]
+# isolation asserted, so the clamps hold every partition output at 0 and nothing from a partition is timed
+set_case_analysis 1 [get_pins u_power.isolate_reg/Q]
+# scan ports carry data only in shift, where test_mode opens the clamps and the shift mode times them
+set_false_path -from [get_ports {scan_in[*]}]
+# likewise, the tester strobes the chain ends only while shifting
+set_false_path -to [get_ports {scan_out[*]}]
