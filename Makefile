@@ -14,7 +14,7 @@ MODES_hmg_strip := func bist shift
 MODES_jadraque_hmg := func off bist shift
 CORNERS := slow fast
 
-.PHONY: all flow ci early checks clean-flow $(LEVELS) FORCE
+.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses poly-trial clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -120,15 +120,38 @@ check-refuses: $(BUILD)/hmg_strip/5_gplace.odb
 	  echo "the floorplan check passed a rotated sram"; exit 1; fi
 	grep "FAIL orientation" $(BUILD)/flow_scratch/damaged_check.log
 
-# ci: the partition through global placement with its checks
-ci: $(BUILD)/hmg_strip/reports/gplace.done
+# ci: the sign-off's source checks, the partition through global placement with its checks,
+# and the early constraint checks of both levels
+SIGNOFF_CI := $(BUILD)/signoff_ci
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/jadraque_hmg.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/jadraque_hmg
+	signoff run signoff/hmg_strip.toml --only lock,design,bench --out $(SIGNOFF_CI)/hmg_strip
+
+ci-flow: $(BUILD)/hmg_strip/reports/gplace.done
 	$(call check,hmg_strip,$(BUILD)/hmg_strip/5_gplace.odb)
 	$(MAKE) check-refuses
 
+ci-early: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/1_synth.v
+	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/5_gplace.odb --out $(SIGNOFF_CI)/hmg_strip.early
+	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/1_synth.v --out $(SIGNOFF_CI)/jadraque_hmg.early
+
 # constraints and taps against sign-off's early rules, on each level's placed database
 early: $(BUILD)/hmg_strip/6_place.odb $(BUILD)/jadraque_hmg/6_place.odb
-	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/6_place.odb
-	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/6_place.odb
+	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/6_place.odb --out $(BUILD)/signoff/hmg_strip.early
+	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/6_place.odb --out $(BUILD)/signoff/jadraque_hmg.early
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# trial synthesis of the partition at each polynomial order, for the choice of POLY_ORDER
+poly-trial:
+	for order in 1 2 3; do \
+	  mkdir -p $(BUILD)/poly_trial/$$order; \
+	  sed "s/POLY_ORDER = [0-9]/POLY_ORDER = $$order/" rtl/hmg_pkg.sv > $(BUILD)/poly_trial/$$order/hmg_pkg.sv; \
+	  env LEVEL=hmg_strip BUILD=$(BUILD)/poly_trial/$$order \
+	    FILES="$(BUILD)/poly_trial/$$order/hmg_pkg.sv $(filter-out rtl/hmg_pkg.sv,$(FILES_hmg_strip))" \
+	    $(YOSYS) -l $(BUILD)/poly_trial/$$order/synth.log -c flow/synth.tcl; \
+	  echo "POLY_ORDER $$order: $$(cat $(BUILD)/poly_trial/$$order/reports/synth_cells.txt | tr '\n' ' ')"; \
+	done
