@@ -14,7 +14,7 @@ MODES_hmg_strip := func bist shift
 MODES_jadraque_hmg := func off bist shift
 CORNERS := slow fast
 
-.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses poly-trial clean-flow $(LEVELS) FORCE
+.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -155,3 +155,12 @@ poly-trial:
 	    $(YOSYS) -l $(BUILD)/poly_trial/$$order/synth.log -c flow/synth.tcl; \
 	  echo "POLY_ORDER $$order: $$(cat $(BUILD)/poly_trial/$$order/reports/synth_cells.txt | tr '\n' ' ')"; \
 	done
+
+# placed layout pictures for the run records: boxes from the database, drawn by klayout;
+# the top hides its straps, which cover the whole die
+PICTURE_HIDE_jadraque_hmg := Metal5 TopMetal1 TopMetal2
+runs/%_placed.png: $(BUILD)/%/6_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	env ODB=$< BOXES=$(BUILD)/$*/reports/placed.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/reports/placed.boxes $@ 700 $(PICTURE_HIDE_$*)
+
+pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png

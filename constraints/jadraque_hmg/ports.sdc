@@ -2,6 +2,8 @@ source /opt/signoff/sdc.tcl
 
 # design rules
 set_max_fanout 8 [current_design]
+# the library allows 2.5 ns, at which a weak gate on a long wire doubles its own delay
+set_max_transition 1.0 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" *]
