@@ -427,6 +427,18 @@ capture registers sit, and the pipeline runs between the bands beside the
 island. SRAMs are not rotated. Tap and control pins lie on the free part of
 the north edge and height pins on the free part of the south edge.
 
+The sizes follow from the partition's synthesis. At POLY_ORDER 2 the
+partition has 16,002 cells, 324,680 um2 once every flop is counted at its
+scan twin's size, and four SRAMs of 328,061 um2. With 5% allowed for
+repair, the core holds (1.05 x 324,680 + 328,061) / 0.53 = 1,262,000 um2.
+At the plan's aspect of 1,120 to 1,260 it is 1,191.84 x 1,062.18 um on the
+site and row grid, inside a ring of ten sites and two rows, so the partition
+is 1,201.44 x 1,077.30 um and is placed at 52.9% utilisation. The die is
+the west region (150.24 um), four partitions with three channels of
+39.84 um and the east margin (20.64 um), 5,096.16 um wide, and the south
+band (98.28 um), a partition and the north band (124.74 um),
+1,300.32 um high, so 3.92:1. These measured figures are the outline goals from RTL freeze on.
+
 Partitions route on Metal1 to Metal5. Their grid is Metal5 straps across
 the SRAMs' Metal4 supply pins and TopMetal1 straps, with the supply pins on
 TopMetal1. The top routes signals up to TopMetal1 in its bands and

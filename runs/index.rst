@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are
+at the slow corner (1.08 V, 125 C) and hold figures at the fast corner
+(1.32 V, -40 C), with 5% OCV, 200 ps setup and 50 ps hold uncertainty,
+ideal clocks and placement parasitics. Overflow is the global router's
+estimate at global placement. No run has reached detailed routing, so no
+DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - 21f7a91
+     - hmg_strip
+     - synthesis, POLY_ORDER 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2
+     - 3db5495
+     - hmg_strip
+     - placement
+     - +0.243
+     - 0
+     - +0.013
+     - 287
+     - not run
+     - 669,311 with SRAMs
+   * - 3
+     - before 5e44e1c
+     - jadraque_hmg
+     - placement
+     - -2.648
+     - -48.083
+     - +0.119
+     - 7,430
+     - not run
+     - 
+   * - 4
+     - 5e44e1c
+     - jadraque_hmg
+     - placement
+     - -0.741
+     - -2.385
+     - +0.113
+     - 
+     - not run
+     - 
+   * - 5
+     - cae105c
+     - hmg_strip
+     - placement
+     - +0.272
+     - 0
+     - +0.009
+     - 432
+     - not run
+     - 
+   * - 5
+     - cae105c
+     - jadraque_hmg
+     - placement
+     - +0.109
+     - 0
+     - +0.109
+     - 7,821
+     - not run
+     - 5,613,643 with partitions
+
+Each run that decided something has a record beside this table: *Trial
+synthesis* (run 1) and *Placement* (runs 2 to 5).
