@@ -14,7 +14,7 @@ MODES_hmg_strip := func bist shift
 MODES_jadraque_hmg := func off bist shift
 CORNERS := slow fast
 
-.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -131,7 +131,7 @@ ci-signoff:
 
 ci-flow: $(BUILD)/hmg_strip/reports/gplace.done
 	$(call check,hmg_strip,$(BUILD)/hmg_strip/5_gplace.odb)
-	$(MAKE) check-refuses
+	$(MAKE) check-refuses flow-refuses
 
 ci-early: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/1_synth.v
 	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/5_gplace.odb --out $(SIGNOFF_CI)/hmg_strip.early
@@ -164,3 +164,19 @@ runs/%_placed.png: $(BUILD)/%/6_place.odb scripts/layout_boxes.tcl scripts/layou
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/reports/placed.boxes $@ 700 $(PICTURE_HIDE_$*)
 
 pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png
+
+# each flow check fails once on a damaged copy of the placed partition: a constraint that matches
+# nothing, an unconnected supply pin, a macro off the grid and a register with no clock
+FLOW_DAMAGE := port:not.found supply:unconnected.supply.pin macro:off.the.manufacturing.grid clock:check_setup
+flow-refuses: $(BUILD)/hmg_strip/5_gplace.odb
+	@for entry in $(FLOW_DAMAGE); do \
+	  case=$${entry%%:*}; says=$${entry#*:}; dir=$(BUILD)/flow_refuses/$$case; \
+	  mkdir -p $$dir; \
+	  env LEVEL=hmg_strip BUILD=$(BUILD)/hmg_strip ODB=$< OUT=$$dir/5_gplace.odb CASE=$$case \
+	    $(OPENROAD) scripts/damage_flow.tcl > $$dir/damage.log 2>&1; \
+	  if env LEVEL=hmg_strip BUILD=$$dir STAGE=5_gplace MODE=func CORNER=slow \
+	    $(OPENROAD) flow/report.tcl > $$dir/report.log 2>&1 && ! grep -qE "$$says" $$dir/report.log; then \
+	    echo "flow check passed a damaged partition: $$case"; exit 1; fi; \
+	  grep -qE "$$says" $$dir/report.log || { echo "no '$$says' for $$case"; exit 1; }; \
+	  echo "flow check refuses $$case: $$(grep -m1 -ioE "(FLOW FAIL|Warning|Error).*$$says.*" $$dir/report.log | cut -c1-100)"; \
+	done
