@@ -4,8 +4,8 @@ Interface
 Jadraque-HMG takes four tap streams of phase records and delivers four
 streams of merged heights, one for each 512-column strip of the sensor.
 This document states what is seen at the block's ports and registers.
-Everything a testbench needs to predict the outputs is given here or in the
-pixel arithmetic of the specification (see *Pixel arithmetic* below).
+Everything a testbench needs to predict the outputs is given here,
+including the pixel arithmetic (see *Pixel arithmetic* below).
 
 Ports
 -----
@@ -244,7 +244,7 @@ Tap K's FIFO holds 16 words. The four taps may start a stream, or resume
 after a gap, up to 10 cycles apart without any ready dropping when all four
 lanes are taking heights. A tap that runs further ahead sees its ready
 drop. No word is ever lost or duplicated. The skew figure is derived in the
-specification (see *Tap skew*).
+specification, section *Alignment controller and tap skew*.
 
 Heights are produced at one pixel per clock for each strip while all four
 taps deliver and all four lanes take. A lane that holds ``hgtK_ready`` low

@@ -24,7 +24,7 @@ table and records.
 | Hold, fast corner | 50 ps uncertainty | placed +0.109 ns top, +0.009 ns partition, ideal clocks | `make flow`, cae105c |
 | AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | in the top's func, off and bist timing above | `make flow`, cae105c |
 | Scan shift | 25 MHz | placed WNS +5.464 ns top, +33.131 ns partition | `make flow`, cae105c |
-| Modes | func, off, shift, bist | all timed at placement; early constraint checks pass at both levels | `make ci` |
+| Modes | func, off, shift, bist | all timed at placement; early constraint checks pass at both levels | `make ci`, 396 s on a clean clone |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
 | Cells | about 16,000 a partition, 11,000 top | 16,002 partition, 13,789 top (synthesis, no buffers or ties) | `make flow`, cae105c |
 | Partition utilisation | 53% | 52.9% | `make checks` |
@@ -62,8 +62,9 @@ kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the sign-off's lock, design, bench, mutant and coverage
 checks, takes the partition through global placement with the flow's own
-checks and the floorplan check (and shows that check failing on a rotated
-SRAM), and runs `signoff run --early` on the partition's placed database
+checks and the floorplan check, shows each of those checks failing once on
+a damaged copy of the database (a rotated SRAM, a renamed port, a loose
+supply pin, an SRAM off the grid, an unclocked flop), and runs `signoff run --early` on the partition's placed database
 and on the top's netlist.
 
 `make flow` builds both levels through placement, `make checks` holds the
