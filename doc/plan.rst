@@ -477,3 +477,27 @@ Budgets
      - 560 Mpixel/s, four strips at one pixel per clock
 
 Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port.
+
+The partition's own port budgets come from the top's side of each path.
+Every partition input is driven by a register in the top and every output
+ends in a register of the top after its clamp, so a budget is the top's
+share of one 7.142 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget (ns)
+     - Top's share of the path
+   * - ``tap_valid``, ``tap_data``, ``flush`` inputs
+     - 3.0
+     - tap FIFO head register in the north band above the partition
+   * - ``cfg_*``, ``bist_start``, ``rst_n``, scan inputs
+     - 4.0
+     - shadow, sequencer and power controller registers, up to 4.5 mm away
+   * - ``hgt_valid``, ``hgt_data`` outputs
+     - 3.0
+     - clamp and output FIFO write in the south band below the partition
+   * - ``bist_done``, ``bist_fail``, ``scan_out`` outputs
+     - 4.0
+     - clamp, then up to 4.5 mm to the sequencer or the west edge
