@@ -20,6 +20,22 @@ proc output_net {block inst} {
   return [$iterm getNet]
 }
 
+# the port leaves its old net, which synthesis may have shared with other constant outputs under the
+# port's name; the net is renamed so that a written netlist does not join it to the chain's end, and a
+# tie cell left driving nothing goes with it
+proc move_port {block name net} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  $bterm connect $net
+  if {$old eq "NULL"} { return }
+  if {[llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+    foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $old
+    return
+  }
+  if {[$old getName] eq $name} { $old rename ${name}_constant }
+}
+
 proc snake {insts pitch} {
   set top [[[ord::get_db_block] getCoreArea] yMax]
   set rows {}
@@ -75,7 +91,7 @@ foreach clock [lsort -unique [lmap chain $chains { lindex $chain 1 }]] {
       [$inst findITerm SCD] connect $net
       set net [output_net $block $inst]
     }
-    [$block findBTerm scan_out\[$index\]] connect $net
+    move_port $block scan_out\[$index\] $net
     puts "chain $index on $clock: [llength $chain] flops"
     incr chained [llength $chain]
   }
