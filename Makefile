@@ -13,8 +13,12 @@ LEVELS := hmg_strip jadraque_hmg
 MODES_hmg_strip := func bist shift
 MODES_jadraque_hmg := func off bist shift
 CORNERS := slow fast
+KLAYOUT := klayout -b -zz
 
-.PHONY: all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+# simulations of the netlists
+include sim/sim.mk
+
+.PHONY: cts grt route finish gds views antenna clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -33,7 +37,15 @@ KEY_$(1)_scan := $$(call hash,$$(KEY_$(1)_floorplan),flow/scan.tcl)
 KEY_$(1)_pdn := $$(call hash,$$(KEY_$(1)_scan),flow/pdn.tcl flow/pdn_$(1).tcl)
 KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl)
 KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl)
+KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place),flow/cts.tcl flow/cts_$(1).tcl)
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
+KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
+KEY_$(1)_route := $$(call hash,$$(KEY_$(1)_grt),flow/route.tcl flow/route_$(1).tcl)
+KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_route),flow/finish.tcl)
+KEY_$(1)_gds := $$(call hash,$$(KEY_$(1)_finish),flow/stream.py)
+KEY_$(1)_handoff := $$(call hash,$$(KEY_$(1)_finish),flow/views.tcl constraints/$(1)/*.sdc)
+KEY_$(1)_ctsreport := $$(call hash,$$(KEY_$(1)_cts),flow/report.tcl constraints/$(1)/*.sdc)
+KEY_$(1)_finalreport := $$(call hash,$$(KEY_$(1)_finish),flow/report.tcl constraints/$(1)/*.sdc)
 KEY_$(1)_report := $$(call hash,$$(KEY_$(1)_place),flow/report.tcl constraints/$(1)/*.sdc)
 KEY_$(1)_greport := $$(call hash,$$(KEY_$(1)_gplace),flow/report.tcl constraints/$(1)/*.sdc)
 endef
@@ -83,6 +95,36 @@ $(BUILD)/$(1)/reports/gplace.done: $(BUILD)/$(1)/greport.key | $(BUILD)/$(1)/5_g
 	@touch $$@
 
 $(1): $(BUILD)/$(1)/6_place.odb $(BUILD)/$(1)/reports/place.done
+
+# clock tree, routing and the final database
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/cts.key | $(BUILD)/$(1)/6_place.odb
+	$$(call RUN,$(1),cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/$(1)/8_grt.odb: $(BUILD)/$(1)/grt.key | $(BUILD)/$(1)/7_cts.odb
+	$$(call RUN,$(1),grt,$(OPENROAD) flow/grt.tcl)
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/route.key | $(BUILD)/$(1)/8_grt.odb
+	$$(call RUN,$(1),route,$(OPENROAD) flow/route.tcl)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/finish.key | $(BUILD)/$(1)/9_route.odb
+	$$(call RUN,$(1),finish,$(OPENROAD) flow/finish.tcl)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/6_final.odb
+	$$(call RUN,$(1),gds,$(KLAYOUT) -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$$@ -r flow/stream.py)
+
+$(BUILD)/$(1)/reports/cts.done: $(BUILD)/$(1)/ctsreport.key | $(BUILD)/$(1)/7_cts.odb
+	$$(foreach mode,$(MODES_$(1)),$$(foreach corner,$(CORNERS),\
+	  $$(call RUN,$(1),report_cts_$$(mode)_$$(corner),STAGE=7_cts MODE=$$(mode) CORNER=$$(corner) $(OPENROAD) flow/report.tcl)$$(newline)))
+	@touch $$@
+$(BUILD)/$(1)/reports/final.done: $(BUILD)/$(1)/finalreport.key | $(BUILD)/$(1)/6_final.odb
+	$$(foreach mode,$(MODES_$(1)),$$(foreach corner,$(CORNERS),\
+	  $$(call RUN,$(1),report_final_$$(mode)_$$(corner),STAGE=6_final MODE=$$(mode) CORNER=$$(corner) $(OPENROAD) flow/report.tcl)$$(newline)))
+	$$(call untimed,$(1),6_final,$(words $(MODES_$(1))))
+	@touch $$@
+
+# hand-off views: gds, abstract, liberty a corner, netlist, spef and the constraints
+$(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/handoff.key $(BUILD)/$(1)/6_final.gds | $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $(BUILD)/$(1)/final
+	$$(call RUN,$(1),final_lef,VIEW_STAGE=6_final VIEWS=$(BUILD)/$(1)/final $(OPENROAD) flow/views.tcl)
+	$$(foreach corner,slow typ fast,$$(call RUN,$(1),final_lib_$$(corner),VIEW_STAGE=6_final VIEWS=$(BUILD)/$(1)/final CORNER=$$(corner) $(OPENROAD) flow/views.tcl)$$(newline))
+	cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/final/
+	cat $$(FLOW_SDC_$(1)) > $(BUILD)/$(1)/final/$(1).sdc
 endef
 # an endpoint that one mode leaves untimed is fine if another times it; one that no mode times fails
 define untimed
@@ -99,12 +141,51 @@ endef
 $(eval $(call STAGE_RULES,hmg_strip,))
 $(eval $(call STAGE_RULES,jadraque_hmg,hmg_strip))
 
-# partition views for the top: abstract from the placed partition, liberty one corner a session
+# partition views for the top: abstract and liberty, one corner a session, from the placed partition; views
+# from the partition with its clock tree are left until the top's own tree is built, since the top placed
+# on them diverged (924,245 overflows)
 $(BUILD)/hmg_strip/views/hmg_strip.lef: $(BUILD)/hmg_strip/views.key | $(BUILD)/hmg_strip/6_place.odb
-	$(call RUN,hmg_strip,views,$(OPENROAD) flow/views.tcl)
-	$(foreach corner,slow typ fast,$(call RUN,hmg_strip,views_$(corner),CORNER=$(corner) $(OPENROAD) flow/views.tcl)$(newline))
+	$(call RUN,hmg_strip,views,VIEW_STAGE=6_place $(OPENROAD) flow/views.tcl)
+	$(foreach corner,slow typ fast,$(call RUN,hmg_strip,views_$(corner),VIEW_STAGE=6_place CORNER=$(corner) $(OPENROAD) flow/views.tcl)$(newline))
 
 flow: $(LEVELS)
+
+FLOW_SDC_hmg_strip := constraints/hmg_strip/clocks.sdc constraints/hmg_strip/func.sdc constraints/hmg_strip/ports.sdc
+FLOW_SDC_jadraque_hmg := constraints/jadraque_hmg/clocks.sdc constraints/jadraque_hmg/func.sdc constraints/jadraque_hmg/ports.sdc
+
+# stages past placement, the partition ahead of the top
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_cts.odb $(BUILD)/$(level)/reports/cts.done)
+grt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_grt.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_route.odb)
+finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/reports/final.done)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).lef)
+
+# antenna rule on the final database of each level
+antenna: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	$(foreach level,$(LEVELS),env LEVEL=$(level) BUILD=$(BUILD)/$(level) $(OPENROAD) scripts/antenna_check.tcl \
+	  | tee $(BUILD)/$(level)/logs/antenna.log$(newline))
+
+# flat clock insertion and skew, both levels' netlists, slow and fast; CLOCK_STAGE=7_cts takes the top
+# with its tree and estimated parasitics
+CLOCK_STAGE ?= 6_final
+CLOCK_CHECK = env CORNER=$(2) TOP=jadraque_hmg REPORT=$(BUILD)/clock_check/$(notdir $(1))_$(2).sinks \
+  NETLISTS="$(BUILD)/hmg_strip/6_final.v $(1).v" TOP_SPEF=$(1).spef \
+  BLOCK_SPEF=$(BUILD)/hmg_strip/6_final.spef INSTANCES="u_strip0 u_strip1 u_strip2 u_strip3" \
+  sta -no_init -no_splash -exit scripts/clock_tree_check.tcl
+clock-check: $(BUILD)/hmg_strip/6_final.odb $(BUILD)/jadraque_hmg/$(CLOCK_STAGE).odb
+	@mkdir -p $(BUILD)/clock_check
+	$(foreach corner,$(CORNERS),$(call CLOCK_CHECK,$(BUILD)/jadraque_hmg/$(CLOCK_STAGE),$(corner)) | tee $(BUILD)/clock_check/$(CLOCK_STAGE)_$(corner).log$(newline))
+
+# the same check, on the partition alone with its srams clocked straight from the port, must fail
+clock-check-refuses: $(BUILD)/hmg_strip/6_final.odb
+	@mkdir -p $(BUILD)/clock_check
+	env BUILD=$(BUILD)/hmg_strip OUT=$(BUILD)/clock_check/damaged $(OPENROAD) scripts/damage_clock.tcl > $(BUILD)/clock_check/damage.log 2>&1
+	if env CORNER=slow TOP=hmg_strip REPORT=$(BUILD)/clock_check/damaged_slow.sinks NETLISTS=$(BUILD)/clock_check/damaged.v \
+	  TOP_SPEF=$(BUILD)/clock_check/damaged.spef BLOCK_SPEF= INSTANCES= sta -no_init -no_splash -exit scripts/clock_tree_check.tcl \
+	  > $(BUILD)/clock_check/damaged.log 2>&1; then \
+	  echo "the clock check passed a damaged tree"; exit 1; fi
+	grep "CLOCK FAIL" $(BUILD)/clock_check/damaged.log
 
 # floorplan and scan targets, and one damaged copy that the check must refuse
 check = env LEVEL=$(1) BUILD=$(BUILD)/$(1) ODB=$(2) $(OPENROAD) scripts/check_floorplan.tcl

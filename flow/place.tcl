@@ -1,10 +1,6 @@
 source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 load_stage 5_gplace
-
-# synthesis shares one tie cell among all constant pins, so each pin gets its own beside it
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 
 # port buffers, then slew, capacitance and fanout, the scan enable tree too

@@ -7,9 +7,14 @@ set name ${stage}_${mode}_$corner
 
 read_views $corner
 read_db $build/$stage.odb
+if {$stage ni {5_gplace 6_place}} { set ::clock_tree_built 1 }
 foreach file $mode_sdc($mode) { uplevel #0 [list source $file] }
 set_layers
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # macros inside the core, on the grid and apart
 set block [ord::get_db_block]

@@ -1,22 +1,33 @@
 source flow/common.tcl
 source flow/$::env(LEVEL).tcl
-set views $build/views
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
 file mkdir $views
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_place"}]
 
 # abstract for the top, every layer that the partition uses blocked whole
 if {![info exists ::env(CORNER)]} {
   read_views
-  read_db $build/6_place.odb
+  read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
 
-# timing view of one corner, since a session with several gives every view the slow clock-to-output
+# timing view of one corner, since a session with several gives every view the slow clock-to-output.
+# The top drives every port itself, and write_timing_model would add a driving cell to every arc, so none is set.
 set corner $::env(CORNER)
 read_views $corner
-read_db $build/6_place.odb
+read_db $build/$stage.odb
 set ::writing_views 1
+if {$stage ni {5_gplace 6_place}} { set ::clock_tree_built 1 }
+if {$stage ne "6_place"} {
+  rename set_driving_cell set_driving_cell_unused
+  proc set_driving_cell {args} {}
+}
 read_flow_sdc
 set_layers
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

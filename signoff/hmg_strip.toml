@@ -3,7 +3,7 @@ design = "designs/hmg_strip.json"
 
 [files]
 synth = "build/hmg_strip/1_synth.v"
-odb = "build/hmg_strip/6_place.odb"
+odb = "build/hmg_strip/6_final.odb"
 gds = "build/hmg_strip/6_final.gds"
 
 [[macro]]

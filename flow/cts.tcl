@@ -1,0 +1,123 @@
+source flow/common.tcl
+source flow/$::env(LEVEL).tcl
+source flow/cts_$design.tcl
+load_stage 6_place
+
+# synthesis shares one tie cell among all constant pins, so each pin gets its own beside it
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+
+# sram clock pins leave the tree builder, which balances them against the registers and so
+# clocks them after their capture registers
+set block [ord::get_db_block]
+foreach {sram gate capture} $sram_feeds {
+  foreach pin {A_CLK A_BIST_CLK} { [[$block findInst $sram] findITerm $pin] disconnect }
+}
+
+# tree
+# IHP's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter \
+  -macro_clustering_size 8 -distance_between_buffers $buffer_distance -apply_ndr none
+
+# each sram takes its own buffer on its capture gate's clock net, so it is clocked ahead of its capture registers
+foreach {sram gate capture} $sram_feeds {
+  set net [[[$block findInst $gate] findITerm CLK] getNet]
+  set inst [$block findInst $sram]
+  foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $net }
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell $sram_clock_buffer -net [$net getName] -load_pins [list $sram/A_CLK $sram/A_BIST_CLK] \
+    -location [list [um $x] [um $y]] -buffer_name sram_clkbuf -net_name sram_clk
+}
+repair_clock_nets
+detailed_placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Buffers go in at the head of a net until the arrival that the script measures is no longer
+# behind, the first giving the delay of one stage and the rest going in at once.
+proc delay_net {net_name cell measure} {
+  set stages 0
+  set stage_delay 0.0
+  set behind [uplevel #0 $measure]
+  while {$behind > 0.07 && $stages < 40} {
+    set count [expr {$stage_delay > 0 ? max(1, round($behind / $stage_delay)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $cell -net $net_name -buffer_name ${net_name}_delay -net_name ${net_name}_delayed
+    }
+    incr stages $count
+    estimate_parasitics -placement
+    set previous $behind
+    set behind [uplevel #0 $measure]
+    # a first stage on a long port net can speed it up, and then the stages go in one by one
+    set stage_delay [expr {max(0.0, ($previous - $behind) / $count)}]
+  }
+  puts [format "%s: %d stages, %.3f ns still behind" $net_name $stages $behind]
+}
+
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+# each sram's buffer chain grows until the sram leads its capture registers by sram_lead
+foreach {sram gate capture} $sram_feeds {
+  set sram_net [[[[$block findInst $sram] findITerm A_CLK] getNet] getName]
+  delay_net $sram_net $clock_root_buffer [list expr "\[mean_pin_arrival \[get_pins {$capture}\]\] - $sram_lead - \[get_property \[get_pins $sram/A_CLK\] arrival_max_rise\]"]
+}
+
+# Partitions' registers are clocked their own insertion after the partition pin, so the top's
+# registers wait for them behind extra stages on their own branch of the tree.
+proc block_insertion {} {
+  set view [open [block_views hmg_strip]/hmg_strip_slow.lib]
+  set text [read $view]
+  close $view
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion
+  return $insertion
+}
+if {[llength $blocks]} {
+  set block_clock_pins [get_pins -of_objects [get_cells $partitions] -filter "name == clk"]
+  set block_insertion [block_insertion]
+  delay_net $register_tree_root $clock_root_buffer {expr {[mean_pin_arrival $block_clock_pins] + $block_insertion - [mean_clock_arrival clk slow]}}
+  puts [format "clk: partition pins at %.3f ns and %.3f ns inside, registers at %.3f ns" \
+    [mean_pin_arrival $block_clock_pins] $block_insertion [mean_clock_arrival clk slow]]
+}
+
+# the register file's clock meets the core clock at the registers that pass data between them
+foreach {delayed reference} $root_insertion {
+  set port [get_full_name [get_property [get_clocks $delayed] sources]]
+  set root [[[$block findBTerm $port] getNet] getName]
+  delay_net $root $root_delay_cell "expr {\[mean_clock_arrival $reference slow\] - \[mean_clock_arrival $delayed slow\]}"
+  puts [format "%s: registers at %.3f ns, %s at %.3f ns" $delayed [mean_clock_arrival $delayed slow] $reference [mean_clock_arrival $reference slow]]
+}
+
+report_clock_skew
+report_clock_min_period
+
+# setup at the slow corner with scan held off, hold at the fast corner with it free
+repair_design
+detailed_placement
+hold_scan_off
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+free_scan
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+report_design_area
+save_stage 7_cts
+
+# netlist and estimated parasitics for the flat clock check ahead of routing
+write_verilog $build/7_cts.v
+estimate_parasitics -placement -spef_file $build/7_cts.spef
