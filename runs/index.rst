@@ -5,8 +5,8 @@ Each row is one run of the flow that decided something. Setup figures are
 at the slow corner (1.08 V, 125 C) and hold figures at the fast corner
 (1.32 V, -40 C), with 5% OCV, 200 ps setup and 50 ps hold uncertainty,
 ideal clocks and placement parasitics. Overflow is the global router's
-estimate at global placement. No run has reached detailed routing, so no
-DRC count exists yet.
+estimate at global placement. The DRC count is the sign-off's KLayout
+deck on the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -82,5 +82,27 @@ DRC count exists yet.
      - not run
      - 5,613,643 with partitions
 
+   * - 6
+     - f4659db, see the record
+     - hmg_strip
+     - routed, GDS, whole sign-off
+     - -0.088 (recovery)
+     - 
+     - -0.079
+     - 0 at global route
+     - 0
+     - 414,880
+   * - 7
+     - ed88dd5
+     - jadraque_hmg
+     - placement
+     - +0.109
+     - 0
+     - +0.109
+     - 7,821
+     - not run
+     - 
+
 Each run that decided something has a record beside this table: *Trial
-synthesis* (run 1) and *Placement* (runs 2 to 5).
+synthesis* (run 1), *Placement* (runs 2 to 5 and 7) and *First routed
+partition* (run 6).

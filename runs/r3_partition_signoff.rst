@@ -44,3 +44,48 @@ Failures and their causes:
 * slack: hold -0.011 ns at the fast corner on one path into the pixel test's
   weight register.
 * antenna: 60 nets over the ratio of 200, the worst 246.8 on Metal4.
+
+Second run
+----------
+
+The stitch and tie fixes were then taken through routing again and the
+whole sign-off was run once more on the new database (verdict FAIL, 24
+checks passed). The tie cells were split in the placement stage for this
+run; the committed flow (ed88dd5) splits them at the start of the clock
+tree stage instead, which keeps the placed partition of the earlier runs,
+and has not been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - structure
+     - ``scan_out[0]`` has fighting drivers
+     - pass
+   * - electrical, slew
+     - 3,705 pins, 125 ns
+     - 275 pins, 2.08 ns against 1 ns
+   * - electrical, capacitance
+     - 76 fF against 64 fF
+     - 67.6 fF against 64 fF (``A_DOUT[52]``)
+   * - hold, fast corner
+     - -0.011 ns, 1 endpoint
+     - -0.079 ns, 10 endpoints into ``A_DIN`` of the even 64-bit SRAM
+   * - recovery, slow corner
+     - met
+     - -0.088 ns, ``rst_n`` into the centre flag chain
+   * - antenna
+     - 60 nets
+     - 72 nets, worst ratio 220.6
+   * - DRC, LVS, routing, IR
+     - pass
+     - pass, IR drop 0.18% of the 0.8% allowed
+
+Each remaining miss stands in the pending list with its figure. The hold
+misses sit on the write data of the even 64-bit SRAM, whose input hold
+time at the fast corner exceeds what the short path from the record delay
+line gives once routed; hold repair at global route kept an 80 ps margin
+and still missed after detailed routing. A hold repair on the routed
+database stopped on DRT-1010 at the SRAM pins and was removed.

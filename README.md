@@ -12,11 +12,13 @@ SRAMs.
 
 ![Placed top level: the four partitions in a row between the north and south bands](runs/jadraque_hmg_placed.png)
 
-**Status.** The design is not signed off. It has been taken through
-placement at both levels. Clock trees, routing, GDS and the full
-`signoff run` have not been run yet. The figures below come from commit
-cae105c (flow) and the runs named in the table; `runs/` holds the run
-table and records.
+**Status.** The design is not signed off. The top has been taken through
+placement, and the partition through clock tree, routing, fill and GDS,
+where the whole `signoff run` passes 24 of its checks and leaves antenna,
+hold and recovery, slew and one SRAM output load open (listed in
+`signoff/pending`). The top's clock tree, routing and sign-off have not
+been run. Each figure below names the commit and run that gave it; `runs/`
+holds the run table and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,9 +32,12 @@ table and records.
 | Partition utilisation | 53% | 52.9% | `make checks` |
 | Outline | about 4:1, partitions in a row | 5,096.16 x 1,300.32 um (3.92:1) | `make checks` |
 | Channels | at most 40 um | 39.84 um | `make checks` |
-| Clock insertion | at most 5.1 ns | not built yet | |
-| Clock skew | at most 0.7 ns | not built yet | |
-| Static IR drop | 0.8% in each level at workload power | not run | |
+| Clock insertion | at most 5.1 ns, flat | partition alone 2.06 ns slow, 1.03 ns fast; top not built | clock tree check on the routed partition alone |
+| Clock skew | at most 0.7 ns, flat | partition alone 0.58 ns slow, 0.36 ns fast; top not built | clock tree check on the routed partition alone |
+| Static IR drop | 0.8% in each level at workload power | partition 0.18% (fed at its TopMetal1 pins); top not run | partition sign-off, run 6 |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top not run | partition sign-off, run 6 |
+| Power | | 75.0 mW a partition at the workload | partition sign-off, run 6 |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the placed netlists (bist 17 s, four-state 26 s, power-off 105 s, scan 121 s) | `make sims`, ed88dd5 |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
 
@@ -75,12 +80,17 @@ clone.
 
 ## Open items
 
-- Clock trees, routing, antenna repair, fill, GDS, extraction and the whole
-  `signoff run` at both levels, with the flat timing, insertion and skew,
-  IR maps and final-netlist simulations.
+- The top's clock tree, routing, GDS and whole `signoff run`, the flat
+  timing across both levels, the flat insertion and skew, and the IR maps
+  of the top's rails.
+- The partition's misses in `signoff/pending`: 72 antenna nets, hold
+  -0.079 ns into the even 64-bit SRAM's write data, recovery -0.088 ns,
+  slew over 1 ns on 275 pins, and 67.6 fF on one SRAM output.
 - The top's global-route estimate shows 7,821 overflows at global
-  placement, mostly over the partitions' north edges.
+  placement, mostly over the partitions' north edges. Placed on views of
+  the partition with its clock tree, the top diverged, so it still places
+  on views of the placed partition.
 - The clock arrival that the neighbours' link registers must match is
-  stated once the clock tree exists (Integration, section Links).
-- The BIST fail path (`hmg_march` compare) survives as a mutant, because no
-  test can yet inject an SRAM fault.
+  stated once the top's clock tree exists (Integration, section Links).
+- The BIST fail path (`hmg_march` compare) survives as a mutant, because the
+  testbench cannot inject an SRAM fault; the netlist BIST simulation does.
