@@ -19,7 +19,11 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-proc block_views {block} { return [file dirname $::build]/$block/views }
+# Up to placement a level reads its partitions' views from the placed partition; from the clock tree on it
+# reads the hand-off views of the routed partition, whose clock latency the top's tree is balanced to.
+set block_view_folder views
+proc final_block_views {} { set ::block_view_folder final }
+proc block_views {block} { return [file dirname $::build]/$block/$::block_view_folder }
 
 proc read_views {{corners {}}} {
   global platform tech_lef cell_lef sram_masters sram_libs corner_names corner_suffix sram_suffix

@@ -3,7 +3,8 @@ source flow/$::env(LEVEL).tcl
 source flow/cts_$design.tcl
 source flow/route_$design.tcl
 set ::clock_tree_built 1
-load_stage 9_route
+final_block_views
+load_stage 9_eco
 
 # hand-off files before extraction, which drops the router's patches
 save_stage 6_final

@@ -3,7 +3,43 @@ source flow/$::env(LEVEL).tcl
 source flow/cts_$design.tcl
 source flow/route_$design.tcl
 set ::clock_tree_built 1
+final_block_views
 load_stage 7_cts
+
+# The partitions' abstracts carry no antenna figures, so nets across their edges get a diode at each
+# partition input and at each gate that a partition output drives.
+if {[llength $blocks]} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_diode]
+  set diodes 0
+  proc block_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master block_diode_[incr diodes]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+  }
+  foreach name $partitions {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        block_diode $net $x $y
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lassign [[$load getInst] getLocation] x y
+            block_diode $net $x $y
+          }
+        }
+      }
+    }
+  }
+  puts "block diodes: $diodes"
+  global_connect
+  detailed_placement
+}
 
 # a run with overflow stops here, since detailed routing would not converge
 foreach {layer adjustment} $layer_adjustments {
@@ -13,15 +49,17 @@ global_route -congestion_iterations 30 -verbose -congestion_report_file $reports
 
 # antennas, with margin because the router lengthens wires later
 if {$antenna_repair} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
   global_connect
 }
 
 # repair on the routing estimate, whose wires are longer than placement's, then route the changes
 estimate_parasitics -global_routing
 global_route -start_incremental
+# margins, since the first routed partition came out with 275 pins over the slew limit once extracted.
+# The scan enable is still free here, since repair_design leaves a net under case analysis alone.
+repair_design -slew_margin 20 -cap_margin 20
 hold_scan_off
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 free_scan
 repair_timing -hold -hold_margin $route_hold_margin

@@ -5,9 +5,12 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set name ${stage}_${mode}_$corner
 
+if {$stage ni {5_gplace 6_place}} {
+  set ::clock_tree_built 1
+  final_block_views
+}
 read_views $corner
 read_db $build/$stage.odb
-if {$stage ni {5_gplace 6_place}} { set ::clock_tree_built 1 }
 foreach file $mode_sdc($mode) { uplevel #0 [list source $file] }
 set_layers
 if {$stage eq "6_final"} {

@@ -3,6 +3,7 @@ source flow/$::env(LEVEL).tcl
 source flow/cts_$design.tcl
 source flow/route_$design.tcl
 set ::clock_tree_built 1
+final_block_views
 load_stage 8_grt
 
 # fill ahead of the router, which then sees the cells' rails. Decap cells break M1.b on this kit.

@@ -3,6 +3,7 @@ source flow/$::env(LEVEL).tcl
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
 file mkdir $views
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_place"}]
+if {$stage ni {5_gplace 6_place}} { final_block_views }
 
 # abstract for the top, every layer that the partition uses blocked whole
 if {![info exists ::env(CORNER)]} {
