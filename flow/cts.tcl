@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/$::env(LEVEL).tcl
 source flow/cts_$design.tcl
+final_block_views
 load_stage 6_place
 
 # synthesis shares one tie cell among all constant pins, so each pin gets its own beside it
@@ -17,9 +18,14 @@ foreach {sram gate capture} $sram_feeds {
 
 # tree
 # IHP's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most
+set tree_options {}
+if {$clock_trunk} {
+  source flow/clock_trunk.tcl
+  set tree_options [list -clk_nets [join $clock_nets " "] -obstruction_aware]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter \
-  -macro_clustering_size 8 -distance_between_buffers $buffer_distance -apply_ndr none
+  -macro_clustering_size 8 -distance_between_buffers $buffer_distance -apply_ndr none {*}$tree_options
 
 # each sram takes its own buffer on its capture gate's clock net, so it is clocked ahead of its capture registers
 foreach {sram gate capture} $sram_feeds {
@@ -46,7 +52,7 @@ proc delay_net {net_name cell measure} {
   set stage_delay 0.0
   set behind [uplevel #0 $measure]
   while {$behind > 0.07 && $stages < 40} {
-    set count [expr {$stage_delay > 0 ? max(1, round($behind / $stage_delay)) : 1}]
+    set count [expr {$stage_delay > 0.01 ? min(40 - $stages, max(1, round($behind / $stage_delay))) : 1}]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $cell -net $net_name -buffer_name ${net_name}_delay -net_name ${net_name}_delayed
     }
@@ -81,10 +87,28 @@ proc block_insertion {} {
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion
   return $insertion
 }
+# Partitions' registers are clocked their own insertion after the partition pin. The taps of the inner
+# partitions wait for the outer ones, and each branch of the top's registers for its partition's registers.
 if {[llength $blocks]} {
   set block_clock_pins [get_pins -of_objects [get_cells $partitions] -filter "name == clk"]
   set block_insertion [block_insertion]
-  delay_net $register_tree_root $clock_root_buffer {expr {[mean_pin_arrival $block_clock_pins] + $block_insertion - [mean_clock_arrival clk slow]}}
+  proc latest_block_pin {} {
+    set latest 0.0
+    foreach pin $::block_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+    return $latest
+  }
+  foreach net $tap_nets name $partitions {
+    delay_net [$net getName] $clock_root_buffer "expr {\[latest_block_pin\] - \[get_property \[get_pins $name/clk\] arrival_max_rise\]}"
+  }
+  dict for {branch net} $branch_nets {
+    set column [string trimleft [lindex [split $branch /] 0] south]
+    if {$column eq "west"} {
+      set target "\[mean_pin_arrival \$::block_clock_pins\]"
+    } else {
+      set target "\[get_property \[get_pins [lindex $partitions $column]/clk\] arrival_max_rise\]"
+    }
+    delay_net [$net getName] $clock_root_buffer "expr {$target + $block_insertion - \[mean_pin_arrival \[get_pins \[dict get \$::branch_pins $branch\]\]\]}"
+  }
   puts [format "clk: partition pins at %.3f ns and %.3f ns inside, registers at %.3f ns" \
     [mean_pin_arrival $block_clock_pins] $block_insertion [mean_clock_arrival clk slow]]
 }

@@ -14,3 +14,4 @@ set sram_lead 0.3
 set sram_clock_buffer sg13g2_buf_8
 set root_insertion {}
 set root_delay_cell sg13g2_buf_16
+set clock_trunk 0
