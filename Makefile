@@ -15,16 +15,20 @@ MODES_jadraque_hmg := func off bist shift
 CORNERS := slow fast
 KLAYOUT := klayout -b -zz
 
-# simulations of the netlists
+# simulations of the netlists, flat timing across both levels
 include sim/sim.mk
+include scripts/flat_timing.mk
 
-.PHONY: cts grt route finish gds views antenna clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+.PHONY: signoff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 FILES_hmg_strip ?= $(call json_files,designs/hmg_strip.json)
 FILES_jadraque_hmg ?= $(call json_files,design.json)
+
+# the top's own clock trunk
+CTS_FILES_jadraque_hmg := flow/clock_trunk.tcl
 
 # stage keys: a stage is redone when the content of its inputs changes, never on dates alone
 hash = $(firstword $(shell (echo $(1); sha256sum $(2) 2>/dev/null) | sha256sum))
@@ -37,11 +41,12 @@ KEY_$(1)_scan := $$(call hash,$$(KEY_$(1)_floorplan),flow/scan.tcl)
 KEY_$(1)_pdn := $$(call hash,$$(KEY_$(1)_scan),flow/pdn.tcl flow/pdn_$(1).tcl)
 KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl)
 KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl)
-KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place),flow/cts.tcl flow/cts_$(1).tcl)
+KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place) $$(foreach block,$(2),$$(KEY_$$(block)_handoff)),flow/cts.tcl flow/cts_$(1).tcl $$(CTS_FILES_$(1)))
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
 KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
 KEY_$(1)_route := $$(call hash,$$(KEY_$(1)_grt),flow/route.tcl flow/route_$(1).tcl)
-KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_route),flow/finish.tcl)
+KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl)
+KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_eco),flow/finish.tcl)
 KEY_$(1)_gds := $$(call hash,$$(KEY_$(1)_finish),flow/stream.py)
 KEY_$(1)_handoff := $$(call hash,$$(KEY_$(1)_finish),flow/views.tcl constraints/$(1)/*.sdc)
 KEY_$(1)_ctsreport := $$(call hash,$$(KEY_$(1)_cts),flow/report.tcl constraints/$(1)/*.sdc)
@@ -97,13 +102,15 @@ $(BUILD)/$(1)/reports/gplace.done: $(BUILD)/$(1)/greport.key | $(BUILD)/$(1)/5_g
 $(1): $(BUILD)/$(1)/6_place.odb $(BUILD)/$(1)/reports/place.done
 
 # clock tree, routing and the final database
-$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/cts.key | $(BUILD)/$(1)/6_place.odb
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/cts.key | $(BUILD)/$(1)/6_place.odb $(foreach block,$(2),$(BUILD)/$(block)/final/$(block).lef)
 	$$(call RUN,$(1),cts,$(OPENROAD) flow/cts.tcl)
 $(BUILD)/$(1)/8_grt.odb: $(BUILD)/$(1)/grt.key | $(BUILD)/$(1)/7_cts.odb
 	$$(call RUN,$(1),grt,$(OPENROAD) flow/grt.tcl)
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/route.key | $(BUILD)/$(1)/8_grt.odb
 	$$(call RUN,$(1),route,$(OPENROAD) flow/route.tcl)
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/finish.key | $(BUILD)/$(1)/9_route.odb
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/eco.key | $(BUILD)/$(1)/9_route.odb
+	$$(call RUN,$(1),eco,$(OPENROAD) flow/eco.tcl)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/finish.key | $(BUILD)/$(1)/9_eco.odb
 	$$(call RUN,$(1),finish,$(OPENROAD) flow/finish.tcl)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/6_final.odb
 	$$(call RUN,$(1),gds,$(KLAYOUT) -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$$@ -r flow/stream.py)
@@ -161,10 +168,20 @@ finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).lef)
 
-# antenna rule on the final database of each level
-antenna: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
-	$(foreach level,$(LEVELS),env LEVEL=$(level) BUILD=$(BUILD)/$(level) $(OPENROAD) scripts/antenna_check.tcl \
-	  | tee $(BUILD)/$(level)/logs/antenna.log$(newline))
+# Both levels to GDS with their hand-off views, the whole sign-off of the partition and then of the top,
+# and the project's own checks on the final databases. Every step runs, and any failure fails the target.
+signoff: gds views
+	status=0; \
+	signoff run signoff/hmg_strip.toml --record || status=1; \
+	signoff run signoff/jadraque_hmg.toml --record || status=1; \
+	for target in checks clock-check flat-timing sims-final; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+# drop maps of every rail, from the whole sign-off runs' static IR analysis at the typical corner
+ir-maps:
+	mkdir -p runs/ir/hmg_strip runs/ir/jadraque_hmg
+	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/signoff/hmg_strip/ir 1.2 runs/ir/hmg_strip VDD VSS
+	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/signoff/jadraque_hmg/ir 1.2 runs/ir/jadraque_hmg VDD_AON VDD_MRG VSS
 
 # flat clock insertion and skew, both levels' netlists, slow and fast; CLOCK_STAGE=7_cts takes the top
 # with its tree and estimated parasitics
@@ -201,7 +218,7 @@ check-refuses: $(BUILD)/hmg_strip/5_gplace.odb
 	  echo "the floorplan check passed a rotated sram"; exit 1; fi
 	grep "FAIL orientation" $(BUILD)/flow_scratch/damaged_check.log
 
-# ci: the sign-off's source checks, the partition through global placement with its checks,
+# ci: the sign-off's source checks, both levels through global placement with their checks,
 # and the early constraint checks of both levels
 SIGNOFF_CI := $(BUILD)/signoff_ci
 ci: ci-signoff ci-flow ci-early
@@ -210,13 +227,14 @@ ci-signoff:
 	signoff run signoff/jadraque_hmg.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/jadraque_hmg
 	signoff run signoff/hmg_strip.toml --only lock,design,bench --out $(SIGNOFF_CI)/hmg_strip
 
-ci-flow: $(BUILD)/hmg_strip/reports/gplace.done
+ci-flow: $(BUILD)/hmg_strip/reports/gplace.done $(BUILD)/jadraque_hmg/reports/gplace.done
 	$(call check,hmg_strip,$(BUILD)/hmg_strip/5_gplace.odb)
+	$(call check,jadraque_hmg,$(BUILD)/jadraque_hmg/5_gplace.odb)
 	$(MAKE) check-refuses flow-refuses
 
-ci-early: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/1_synth.v
+ci-early: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/5_gplace.odb
 	signoff run signoff/hmg_strip.toml --early $(BUILD)/hmg_strip/5_gplace.odb --out $(SIGNOFF_CI)/hmg_strip.early
-	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/1_synth.v --out $(SIGNOFF_CI)/jadraque_hmg.early
+	signoff run signoff/jadraque_hmg.toml --early $(BUILD)/jadraque_hmg/5_gplace.odb --out $(SIGNOFF_CI)/jadraque_hmg.early
 
 # constraints and taps against sign-off's early rules, on each level's placed database
 early: $(BUILD)/hmg_strip/6_place.odb $(BUILD)/jadraque_hmg/6_place.odb

@@ -15,7 +15,7 @@ SIM_MODELS := $(SIM)/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 IVERILOG := iverilog -g2012 -DFUNCTIONAL -Isim
 
-.PHONY: sims sim-scan sim-xprop sim-power sim-bist sim-refuses sim-scan-refuses sim-xprop-refuses \
+.PHONY: sims sims-final sim-scan sim-xprop sim-power sim-bist sim-refuses sim-scan-refuses sim-xprop-refuses \
   sim-power-refuses sim-bist-refuses
 sims: sim-scan sim-xprop sim-power sim-bist
 sim-refuses: sim-scan-refuses sim-xprop-refuses sim-power-refuses sim-bist-refuses
@@ -66,6 +66,12 @@ sim-power: $(NETLIST_TOP) $(NETLIST_STRIP) $(SIM)/sg13g2_stdcell.v
 
 sim-bist: $(NETLIST_TOP) $(NETLIST_STRIP) $(SIM)/sg13g2_stdcell.v
 	$(call SIMULATE,bist_tb,$(NETLIST_TOP),$(NETLIST_STRIP),,bist)
+
+# the same simulations on the routed netlists of both levels
+SIM_FINAL := $(BUILD)/sim_final
+sims-final: $(BUILD)/hmg_strip/6_final.odb $(BUILD)/jadraque_hmg/6_final.odb
+	$(MAKE) --no-print-directory sims NETLIST_TOP=$(BUILD)/jadraque_hmg/6_final.v \
+	  NETLIST_STRIP=$(BUILD)/hmg_strip/6_final.v SIM=$(SIM_FINAL)
 
 # each check on a damaged copy of one netlist must fail with the line it is meant to give
 # $(1) check, $(2) top netlist, $(3) partition netlist, $(4) expected line, $(5) more variables
