@@ -323,6 +323,15 @@ together at the crossing registers. In scan shift both clock pins run at
 25 MHz (40 ns). Uncertainty is 200 ps for setup and 50 ps for hold in every
 mode, with 5% OCV.
 
+In the top, ``clk`` runs on a trunk of its own along the north band: a
+root midway between the outer partitions' clock pins, ``sg13g2_buf_16``
+stages at most 420 um apart, one tap above each partition's clock pin, a
+chain down a channel to the south band below each partition, and a tap in
+the west region. The top's registers hang on branches by column, band and
+whether a clock gate drives them, and each branch is delayed until its
+registers are clocked with its partition's registers, at the partition
+pin's arrival plus the insertion that the partition's timing view gives.
+
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchroniser on ``clk``. ``s_axi_aresetn`` is an ``aclk`` input timed as
 synchronous, which resets the register file through the flops' reset pins.

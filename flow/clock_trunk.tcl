@@ -12,7 +12,7 @@ proc trunk_stage {name x y input} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net
@@ -73,9 +73,9 @@ foreach x $pin_x name $partitions {
   lappend tap_nets $tap
   dict set sources $index [list $tap $x [expr {$tap_y - $branch_drop}]]
 
-  # the south band's registers take a chain down the channel east of the partition
+  # the south band's registers take a chain down the channel west of the partition, or the west region
   set box [[$block findInst $name] getBBox]
-  set channel_x [expr {[um [$box xMax]] + $channel / 2}]
+  set channel_x [expr {[um [$box xMin]] - $channel / 2}]
   set steps [expr {int(ceil(($tap_y - $south_y) / $trunk_spacing))}]
   set net $tap
   for {set step 1} {$step <= $steps} {incr step} {
@@ -93,22 +93,23 @@ proc pin_pattern {iterm} {
   return [string map {\\\[ ? \\\] ? \[ ? \] ?} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# sinks by column, band and kind; a gated branch is judged by the registers behind its gates
+# Sinks by column, band and kind. A clock gate goes by where its registers are, since the placer can put
+# it a column away from them, and a gated branch is judged by those registers.
+proc centre_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
 set branch_nets [dict create]
 set branch_pins [dict create]
+set branch_insts [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set column west
-  set index 0
-  foreach span $columns name $partitions {
-    if {$centre >= [lindex $span 0] && $centre < [lindex $span 1]} {
-      set column $index
-      if {([$box yMin] + [$box yMax]) / 2 < [dbu $south_top]} { set column south$index }
-    }
-    incr index
-  }
   set partition [lsearch -exact $partitions [$inst getName]]
   $iterm disconnect
   if {$partition >= 0} {
@@ -116,19 +117,43 @@ foreach iterm $sinks {
     continue
   }
   set gated [string match *lgcp* [[$inst getMaster] getName]]
+  set measured [list $iterm]
+  set placed [list $inst]
+  if {$gated} {
+    set measured {}
+    set placed {}
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach load [expr {$gated_net eq "NULL" ? {} : [$gated_net getITerms]}] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend measured $load
+        lappend placed [$load getInst]
+      }
+    }
+  }
+  if {![llength $placed]} { set placed [list $inst] }
+  lassign [centre_of $placed] x y
+  set column west
+  set index 0
+  foreach span $columns {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      set column [expr {$y < [dbu $south_top] ? "south$index" : $index}]
+    }
+    incr index
+  }
   set branch $column/[expr {$gated ? "gated" : "free"}]
   if {![dict exists $branch_nets $branch]} {
     lassign [dict get $sources $column] source x y
     dict set branch_nets $branch [trunk_stage clk_[string map {/ _} $branch] $x $y $source]
   }
   $iterm connect [dict get $branch_nets $branch]
-  if {$gated} {
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load getIoType] eq "INPUT"} { dict lappend branch_pins $branch [pin_pattern $load] }
-    }
-  } else {
-    dict lappend branch_pins $branch [pin_pattern $iterm]
-  }
+  dict lappend branch_insts $branch $inst
+  foreach pin $measured { dict lappend branch_pins $branch [pin_pattern $pin] }
+}
+
+# each branch buffer at the middle of its sinks
+dict for {branch net} $branch_nets {
+  lassign [centre_of [dict get $branch_insts $branch]] x y
+  [[$net getFirstOutput] getInst] setLocation [expr {round($x)}] [expr {round($y)}]
 }
 
 # gated nets below the taps need their own trees, since the builder follows only the nets it is given

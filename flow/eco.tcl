@@ -28,6 +28,10 @@ proc report_state {label} {
 
 report_state before
 
+# The resizer takes no parasitics from a SPEF and so repairs on the library's wire-load model here
+# (EST-0027). On the partition that left setup +0.295 ns and hold +0.038 ns once extracted, where
+# placement's estimate left -0.093 ns and -0.139 ns, and an estimate from a fresh global route of the
+# routed database failed to build one net's tree (RSZ-0074).
 remove_fillers
 global_route -start_incremental
 # margins, since the sign-off extracts the slow corner with maximum RC, 24% slower on the worst slew than here
@@ -39,9 +43,6 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-if {$antenna_repair} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
-}
 global_connect
 
 # Every signal wire goes, and the router draws them again along the new guides. Keeping the wires of
@@ -56,6 +57,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rewired nets rewired"
+
+# antennas on the new guides, once the old wires are gone
+if {$antenna_repair} {
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
+  global_connect
+}
 
 filler_placement $fill_cells
 global_connect

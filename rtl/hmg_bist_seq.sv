@@ -27,12 +27,26 @@ module hmg_bist_seq (
   logic       all_done;
   logic [31:0] codes;
 
+  // the partitions' results cross the die, so they are registered once before use
+  logic [3:0]  done_q;
+  logic [15:0] fail_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 4'd0;
+      fail_q <= 16'd0;
+    end else begin
+      done_q <= bist_done;
+      fail_q <= bist_fail;
+    end
+  end
+
   assign accepted = bist_command & running & ~off_request & stream_stopped & ~busy;
-  assign all_done = &bist_done;
+  assign all_done = &done_q;
 
   // two bits a memory, 1 passed and 2 failed
   for (genvar memory = 0; memory < 16; memory++) begin : gen_code
-    assign codes[2 * memory +: 2] = bist_fail[memory] ? 2'd2 : 2'd1;
+    assign codes[2 * memory +: 2] = fail_q[memory] ? 2'd2 : 2'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

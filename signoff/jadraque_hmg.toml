@@ -1,6 +1,8 @@
 include = "signoff/jadraque_hmg.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
+# the die is 5 mm wide, so the decks and the timer take longer than the defaults allow
+patience = 3
 
 [files]
 synth = "build/jadraque_hmg/1_synth.v"
