@@ -43,7 +43,9 @@ set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_re
 
 # placement
 set place_density 0.60
-set placement_modes {-timing_driven -routability_driven -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20}
+# Routability mode gave up with 77% of tiles over (GPL-0089) in the thin bands and spread each output
+# FIFO over the whole south band, so the top places for timing and wire length alone.
+set placement_modes {-timing_driven -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 # the bands carry the configuration buses across the die on Metal3 and Metal5 alone, so they keep more of them

@@ -102,7 +102,39 @@ deck on the GDS.
      - 7,821
      - not run
      - 
+   * - 8
+     - 8d3cc14
+     - hmg_strip
+     - routed with the timing ECO, GDS, whole sign-off
+     - +0.204
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 417,218
+   * - 9
+     - 1949101
+     - hmg_strip
+     - routed with the timing ECO, GDS, whole sign-off (OPEN)
+     - +0.190
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 417,738
+   * - 10
+     - 1949101
+     - jadraque_hmg
+     - clock tree, global route (stopped)
+     - -1.3 (recovery) at the clock tree
+     - -2,064
+     - 
+     - 767,310 (2 rounds)
+     - not run
+     - 
 
 Each run that decided something has a record beside this table: *Trial
-synthesis* (run 1), *Placement* (runs 2 to 5 and 7) and *First routed
-partition* (run 6).
+synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
+partition* (run 6) and *Top clock tree and the BIST result path* (runs 8
+to 10). Sign-off figures of runs 8 and 9 are the whole ``signoff run`` on
+the routed partition, with the sign-off's own extraction.
