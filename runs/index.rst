@@ -132,9 +132,19 @@ deck on the GDS.
      - 767,310 (2 rounds)
      - not run
      - 
+   * - 11
+     - 1477946
+     - jadraque_hmg
+     - routed (0 violations), flat timing before the ECO
+     - -0.878 flat
+     - -12.459 flat
+     - -0.057 flat
+     - 0
+     - not run
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
-partition* (run 6) and *Top clock tree and the BIST result path* (runs 8
-to 10). Sign-off figures of runs 8 and 9 are the whole ``signoff run`` on
+partition* (run 6) *Top clock tree and the BIST result path* (runs 8
+to 10) and *First routed top* (run 11). Sign-off figures of runs 8 and 9 are the whole ``signoff run`` on
 the routed partition, with the sign-off's own extraction.
