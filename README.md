@@ -15,19 +15,20 @@ and streamed to GDS, and its whole `signoff run` is OPEN: 26 checks pass
 (slack, DRC, LVS, routing, IR, power, equivalence, gate-level
 simulation) and the two that fail are listed in `signoff/pending` (6
 antenna nets and slew over the SRAM inputs' limit on 13 pins). The top
-has its own clock trunk and has been taken through the clock tree; its
-routing, GDS and whole sign-off, the flat timing and the flat clock check
-across both levels, the IR maps of its rails and the simulations of its
-final netlist have not run yet. Each figure below names the run that gave
+has its own clock trunk and is routed with 0 router violations; flat
+timing and the flat clock check across both levels ran on it before its
+timing ECO (record *First routed top*). Its ECO, GDS, whole sign-off, the
+IR maps of its rails and the simulations of its final netlist have not
+finished. Each figure below names the run that gave
 it; `runs/` holds the run table and records.
 
 ![Routed partition: SRAMs at the edges and the island, standard cells in blue, fill in grey](runs/hmg_strip_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.190 ns, extracted, all modes; top not routed | partition sign-off, run 9 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.029 ns | partition sign-off, run 9 |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | top not routed | |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.190 ns, extracted, all modes; flat over both levels -0.878 ns, routed top before its ECO | partition sign-off, run 9; `make flat-timing`, run 11 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.029 ns; flat -0.020 ns (-0.057 ns at the slow corner) | partition sign-off, run 9; `make flat-timing`, run 11 |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.364 ns setup, +0.069 ns hold; aclk to clk +2.178 ns, +0.063 ns, all at 7.142 ns | `make flat-timing`, run 11 |
 | Scan shift | 25 MHz | partition +33.05 ns | partition sign-off, run 9 |
 | Modes | func, off, shift, bist | all four timed at every stage; early constraint checks pass at both levels | `make ci` |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
@@ -35,8 +36,8 @@ it; `runs/` holds the run table and records.
 | Partition utilisation | 53% | 52.9% placed, 58.9% routed with tree, repair and diodes | `make checks`; partition sign-off, run 9 |
 | Outline | about 4:1, partitions in a row | 5,096.16 x 1,300.32 um (3.92:1) | `make checks` |
 | Channels | at most 40 um | 39.84 um | `make checks` |
-| Clock insertion | at most 5.1 ns, flat | partition 1.88 ns mean (sign-off); top not routed | partition sign-off, run 9 |
-| Clock skew | at most 0.7 ns, flat | partition 0.65 ns (sign-off); top not routed | partition sign-off, run 9 |
+| Clock insertion | at most 5.1 ns, flat | 3.279 ns slow, 1.623 ns fast, flat over 17,493 clock pins | flat clock check, run 11 |
+| Clock skew | at most 0.7 ns, flat | 0.728 ns slow (missed), 0.407 ns fast | flat clock check, run 11 |
 | Static IR drop | 0.8% in each level at workload power | partition 0.21% (maps in `runs/ir/hmg_strip`); top not run | partition sign-off, run 9 |
 | DRC, LVS | clean | partition 0 markers, LVS clean; top not run | partition sign-off, run 9 |
 | Power | | 75.0 mW a partition at the workload | partition sign-off, run 9 |
@@ -97,14 +98,16 @@ flat-timing-refuses`.
 
 ## Open items
 
-- The top's routing, GDS and whole `signoff run`, the flat timing and
-  the flat clock check across both levels, the IR maps of VDD_AON,
-  VDD_MRG and VSS at the top, and the simulations of the final netlists.
-- The top's clock tree leaves the south band's gated branches 0.43 to
-  1.74 ns and `aclk` 0.66 ns behind their targets at the slow corner,
-  because buffers can only add delay; the reset tree missed recovery by up
-  to 1.3 ns at the clock tree stage of the run before the last placement
-  change.
+- The top's GDS and whole `signoff run`, the flat timing and flat clock
+  check on its final netlist, the IR maps of VDD_AON, VDD_MRG and VSS at
+  the top, and the simulations of the final netlists.
+- Flat misses on the routed top before its ECO: setup -0.878 ns (output
+  FIFO delivered counter), hold -0.057 ns, clock skew 0.728 ns against
+  0.7 ns at the slow corner. The clock tree's south gated branches end up
+  to 0.22 ns late, since buffers can only add delay.
+- Flat timing gives func and bist the same figures, because the
+  partitions' case analysis of the SRAMs' BIST enable is not in the
+  top's constraints.
 - The partition's misses in `signoff/pending`: 6 antenna nets after the
   ECO's rerouting and slew over 0.595 ns on 13 SRAM input pins behind the
   ECO's hold delay cells.
