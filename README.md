@@ -41,7 +41,7 @@ it; `runs/` holds the run table and records.
 | Static IR drop | 0.8% in each level at workload power | partition 0.21% (maps in `runs/ir/hmg_strip`); top not run | partition sign-off, run 9 |
 | DRC, LVS | clean | partition 0 markers, LVS clean; top not run | partition sign-off, run 9 |
 | Power | | 75.0 mW a partition at the workload | partition sign-off, run 9 |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the placed netlists; the four-state run also passes with the routed partition | `make sims`, ed88dd5 |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass with the routed partition and the placed top (bist 19 s, four-state 29 s, scan 131 s, power-off 134 s); not yet on the routed top | `make sims NETLIST_STRIP=build/hmg_strip/6_final.v`, 1477946 |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage`, 1949101 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, 1949101 |
 
