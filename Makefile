@@ -28,7 +28,7 @@ FILES_hmg_strip ?= $(call json_files,designs/hmg_strip.json)
 FILES_jadraque_hmg ?= $(call json_files,design.json)
 
 # the top's own clock trunk
-CTS_FILES_jadraque_hmg := flow/clock_trunk.tcl
+CTS_FILES_jadraque_hmg := flow/clock_trunk.tcl flow/clock_balance.tcl
 
 # stage keys: a stage is redone when the content of its inputs changes, never on dates alone
 hash = $(firstword $(shell (echo $(1); sha256sum $(2) 2>/dev/null) | sha256sum))

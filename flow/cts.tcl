@@ -78,20 +78,13 @@ foreach {sram gate capture} $sram_feeds {
   delay_net $sram_net $clock_root_buffer [list expr "\[mean_pin_arrival \[get_pins {$capture}\]\] - $sram_lead - \[get_property \[get_pins $sram/A_CLK\] arrival_max_rise\]"]
 }
 
-# Partitions' registers are clocked their own insertion after the partition pin, so the top's
-# registers wait for them behind extra stages on their own branch of the tree.
-proc block_insertion {} {
-  set view [open [block_views hmg_strip]/hmg_strip_slow.lib]
-  set text [read $view]
-  close $view
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion
-  return $insertion
-}
 # Partitions' registers are clocked their own insertion after the partition pin. The taps of the inner
-# partitions wait for the outer ones, and each branch of the top's registers for its partition's registers.
+# partitions wait for the outer ones, and each branch of the top's registers aims at the middle of its
+# partition's registers.
 if {[llength $blocks]} {
   set block_clock_pins [get_pins -of_objects [get_cells $partitions] -filter "name == clk"]
-  set block_insertion [block_insertion]
+  source flow/clock_balance.tcl
+  set block_insertion [block_mid_insertion]
   proc latest_block_pin {} {
     set latest 0.0
     foreach pin $::block_clock_pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
@@ -101,15 +94,10 @@ if {[llength $blocks]} {
     delay_net [$net getName] $clock_root_buffer "expr {\[latest_block_pin\] - \[get_property \[get_pins $name/clk\] arrival_max_rise\]}"
   }
   dict for {branch net} $branch_nets {
-    set column [string trimleft [lindex [split $branch /] 0] south]
-    if {$column eq "west"} {
-      set target "\[mean_pin_arrival \$::block_clock_pins\]"
-    } else {
-      set target "\[get_property \[get_pins [lindex $partitions $column]/clk\] arrival_max_rise\]"
-    }
+    set target "\[mean_pin_arrival \[branch_reference $branch\]\]"
     delay_net [$net getName] $clock_root_buffer "expr {$target + $block_insertion - \[mean_pin_arrival \[get_pins \[dict get \$::branch_pins $branch\]\]\]}"
   }
-  puts [format "clk: partition pins at %.3f ns and %.3f ns inside, registers at %.3f ns" \
+  puts [format "clk: partition pins at %.3f ns, their registers' middle %.3f ns inside, top registers at %.3f ns" \
     [mean_pin_arrival $block_clock_pins] $block_insertion [mean_clock_arrival clk slow]]
 }
 

@@ -34,12 +34,24 @@ report_state before
 # routed database failed to build one net's tree (RSZ-0074).
 remove_fillers
 global_route -start_incremental
-# margins, since the sign-off extracts the slow corner with maximum RC, 24% slower on the worst slew than here
-repair_design -slew_margin 30 -cap_margin 20
+# the top's clock branches meet the partitions' registers again on the extracted clock tree
+if {$clock_trunk} {
+  source flow/clock_balance.tcl
+  balance_branches $clock_root_buffer
+}
+# Margins, since the sign-off extracts the slow corner with maximum RC, 24% slower on the worst slew than here.
+# The wire-load model cannot see a long wire, so a level may bound wire length: on the top of run 11 one net
+# ran 1.9 mm through a channel from a 2x buffer, with a 2.4 ns edge at its far end.
+set design_repair [list -slew_margin 30 -cap_margin 20]
+if {[info exists eco_max_wire_length]} { lappend design_repair -max_wire_length $eco_max_wire_length }
+repair_design {*}$design_repair
 hold_scan_off
 repair_timing -setup -setup_margin $setup_margin
 free_scan
 repair_timing -hold -hold_margin $eco_hold_margin
+# Hold repair's delay cells have slow edges: on the partition 13 SRAM inputs were left over their Liberty
+# limit of 0.595 ns behind them, so the electrical repair runs once more after it.
+repair_design {*}$design_repair
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
@@ -67,7 +79,26 @@ if {$antenna_repair} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The top's router held one Metal2 short over its last 20 iterations, at 2.5 min each, so a level may set
+# fewer; what is left stands in the sign-off's routing check.
+set end_iter [expr {[info exists eco_end_iter] ? $eco_end_iter : 64}]
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+
+# Antennas again on the detailed routes, which are longer than the guides: on the partition 6 nets were
+# left over the ratio. Diodes go in beside the gates and the router mends only the nets that changed.
+if {$antenna_repair} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set violators [check_antennas]
+    puts "eco: antenna round $round, $violators nets over"
+    if {!$violators} break
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin 10 -diode_only
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $end_iter -verbose 1
+  }
+}
 
 # saved ahead of extraction, which drops the router's patches
 save_stage 9_eco
