@@ -266,7 +266,7 @@ runs/%_final.png: $(BUILD)/%/6_final.odb scripts/layout_boxes.tcl scripts/layout
 	env ODB=$< BOXES=$(BUILD)/$*/reports/final.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/reports/final.boxes $@ 700 $(PICTURE_HIDE_$*)
 
-pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png runs/hmg_strip_final.png
+pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png runs/hmg_strip_final.png runs/jadraque_hmg_final.png
 
 # each flow check fails once on a damaged copy of the placed partition: a constraint that matches
 # nothing, an unconnected supply pin, a macro off the grid and a register with no clock
