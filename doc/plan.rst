@@ -329,8 +329,13 @@ stages at most 420 um apart, one tap above each partition's clock pin, a
 chain down a channel to the south band below each partition, and a tap in
 the west region. The top's registers hang on branches by column, band and
 whether a clock gate drives them, and each branch is delayed until its
-registers are clocked with its partition's registers, at the partition
-pin's arrival plus the insertion that the partition's timing view gives.
+registers are clocked in the middle of its partition's registers: at the
+partition pin's arrival plus the mean of the minimum and maximum clock tree
+paths that the partition's slow timing view gives. The skew limit then
+leaves the top's registers the same margin early and late. Placement's
+wire estimate puts long clock wires later than the extraction does, so the
+timing ECO measures each branch again on the extracted routing and adds
+stages to the branches that come out early.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchroniser on ``clk``. ``s_axi_aresetn`` is an ``aclk`` input timed as

@@ -26,6 +26,18 @@ proc branch_reference {branch} {
   return [get_pins [lindex $partitions $column]/clk]
 }
 
+# Placement's estimate puts a branch's registers later than the extraction does by an amount that depends on
+# where the branch is fed from, so a level may aim each kind of branch that much later (estimate_offsets,
+# by column kind: south or west).
+proc branch_offset {branch} {
+  set column [lindex [split $branch /] 0]
+  set kind [expr {[string match south* $column] ? "south" : $column eq "west" ? "west" : "column"}]
+  if {[info exists ::estimate_offsets] && [dict exists $::estimate_offsets $kind]} {
+    return [dict get $::estimate_offsets $kind]
+  }
+  return 0.0
+}
+
 # Register clock pins below a net, through clock buffers and clock gates. Bus brackets become
 # single-character wildcards, as get_pins loses their escapes.
 proc clock_sinks_below {net} {

@@ -95,7 +95,8 @@ if {[llength $blocks]} {
   }
   dict for {branch net} $branch_nets {
     set target "\[mean_pin_arrival \[branch_reference $branch\]\]"
-    delay_net [$net getName] $clock_root_buffer "expr {$target + $block_insertion - \[mean_pin_arrival \[get_pins \[dict get \$::branch_pins $branch\]\]\]}"
+    set offset [branch_offset $branch]
+    delay_net [$net getName] $clock_root_buffer "expr {$target + $block_insertion + $offset - \[mean_pin_arrival \[get_pins \[dict get \$::branch_pins $branch\]\]\]}"
   }
   puts [format "clk: partition pins at %.3f ns, their registers' middle %.3f ns inside, top registers at %.3f ns" \
     [mean_pin_arrival $block_clock_pins] $block_insertion [mean_clock_arrival clk slow]]

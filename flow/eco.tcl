@@ -28,6 +28,16 @@ proc report_state {label} {
 
 report_state before
 
+# A level may only extract and report here. On the top, redrawing every wire after the repairs stalled the
+# router for over half an hour in its 15th iteration with 88 violations left, and keeping the untouched
+# wires gave 311,458 violations at the first iteration, so the top's routed database stands as it is.
+if {[info exists eco_repair] && !$eco_repair} {
+  save_stage 9_eco
+  file copy -force $build/9_route.spef $build/9_eco.spef
+  report_state after
+  exit
+}
+
 # The resizer takes no parasitics from a SPEF and so repairs on the library's wire-load model here
 # (EST-0027). On the partition that left setup +0.295 ns and hold +0.038 ns once extracted, where
 # placement's estimate left -0.093 ns and -0.139 ns, and an estimate from a fresh global route of the
@@ -40,10 +50,9 @@ if {$clock_trunk} {
   balance_branches $clock_root_buffer
 }
 # Margins, since the sign-off extracts the slow corner with maximum RC, 24% slower on the worst slew than here.
-# The wire-load model cannot see a long wire, so a level may bound wire length: on the top of run 11 one net
-# ran 1.9 mm through a channel from a 2x buffer, with a 2.4 ns edge at its far end.
+# The wire-load model cannot see a long wire, so a level may bound wire length.
 set design_repair [list -slew_margin 30 -cap_margin 20]
-if {[info exists eco_max_wire_length]} { lappend design_repair -max_wire_length $eco_max_wire_length }
+if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
 repair_design {*}$design_repair
 hold_scan_off
 repair_timing -setup -setup_margin $setup_margin

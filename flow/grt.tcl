@@ -58,7 +58,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # margins, since the first routed partition came out with 275 pins over the slew limit once extracted.
 # The scan enable is still free here, since repair_design leaves a net under case analysis alone.
-repair_design -slew_margin 20 -cap_margin 20
+# A level may bound wire length, since the estimate hid long nets: on the top a 1.9 mm net from a 2x buffer
+# came out of extraction with a 2.4 ns edge.
+set design_repair [list -slew_margin 20 -cap_margin 20]
+if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
+repair_design {*}$design_repair
 hold_scan_off
 repair_timing -setup -setup_margin $setup_margin
 free_scan
