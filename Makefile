@@ -113,7 +113,7 @@ $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/eco.key | $(BUILD)/$(1)/9_route.odb
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/finish.key | $(BUILD)/$(1)/9_eco.odb
 	$$(call RUN,$(1),finish,$(OPENROAD) flow/finish.tcl)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key | $(BUILD)/$(1)/6_final.odb
-	$$(call RUN,$(1),gds,$(KLAYOUT) -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$$@ -r flow/stream.py)
+	$$(call RUN,$(1),gds,$(KLAYOUT) -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd out=$$@ -rd blocks="$(foreach block,$(2),$(BUILD)/$(block)/final/$(block).lef:$(BUILD)/$(block)/final/6_final.gds)" -r flow/stream.py)
 
 $(BUILD)/$(1)/reports/cts.done: $(BUILD)/$(1)/ctsreport.key | $(BUILD)/$(1)/7_cts.odb
 	$$(foreach mode,$(MODES_$(1)),$$(foreach corner,$(CORNERS),\
