@@ -52,7 +52,7 @@
     {
       "port": "s_axi_aresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -8,6 +8,12 @@ load_stage 9_route
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# A level may only extract and report. On the top, redrawing every wire after the repairs stalled the router
+# for over half an hour in its 15th iteration with 88 violations left, and keeping the untouched wires gave
+# 311,458 violations at the first iteration. Its database is saved ahead of extraction, which drops the
+# router's patches (8,136 Metal2 minimum-area violations in the sign-off's routing check otherwise).
+if {[info exists eco_repair] && !$eco_repair} { save_stage 9_eco }
+
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/9_route.spef
@@ -28,11 +34,8 @@ proc report_state {label} {
 
 report_state before
 
-# A level may only extract and report here. On the top, redrawing every wire after the repairs stalled the
-# router for over half an hour in its 15th iteration with 88 violations left, and keeping the untouched
-# wires gave 311,458 violations at the first iteration, so the top's routed database stands as it is.
+# A level may only extract and report here (see below), and its routed database then stands as it is
 if {[info exists eco_repair] && !$eco_repair} {
-  save_stage 9_eco
   file copy -force $build/9_route.spef $build/9_eco.spef
   report_state after
   exit

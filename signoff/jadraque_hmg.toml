@@ -82,6 +82,47 @@ output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# asynchronous inputs, each with its synchroniser (Interface, Power control and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+to = ["u_power_good_sync.first_stage_reg"]
+reason = "the power switch's power-good input is asynchronous to clk and enters a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_off_req"]
+to = ["u_off_request_sync.first_stage_reg"]
+reason = "the power-off request is asynchronous to clk and enters a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage[*]_reg"]
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchroniser on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_strip*.scan_in"]
+reason = "scan inputs reach the partitions' chains; in func, off and bist scan_en is 0 and nothing captures them, and shift mode times them against its 40 ns clocks"
+
+# ports that the register map leaves unused (Interface, Registers)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only, so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers sit at word addresses and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 15, so the upper write data and its byte strobes are never stored"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,17 +10,17 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** The design is not signed off. The partition is routed, filled
-and streamed to GDS, and its whole `signoff run` is OPEN: 26 checks pass
-(slack, DRC, LVS, routing, IR, power, equivalence, gate-level
-simulation) and the two that fail are listed in `signoff/pending` (6
-antenna nets and slew over the SRAM inputs' limit on 13 pins). The top
-has its own clock trunk and is routed with 0 router violations; flat
-timing and the flat clock check across both levels ran on it before its
-timing ECO (record *First routed top*). Its ECO, GDS, whole sign-off, the
-IR maps of its rails and the simulations of its final netlist have not
-finished. Each figure below names the run that gave
-it; `runs/` holds the run table and records.
+**Status.** The design is not signed off. Both levels are routed, filled
+and streamed to GDS, with hand-off views. The partition's whole `signoff
+run` is OPEN: 27 checks pass (slack, DRC, LVS, antenna, routing, IR,
+power, equivalence, gate-level simulation) and the one that fails,
+electrical (slew over the SRAM inputs' limit on 13 pins), is listed in
+`signoff/pending`. The top's whole `signoff run` has run in all four modes
+at every corner and each of its misses stands in `signoff/pending` with
+its figure (record *Partition ECO with antenna rounds, and the final
+top*). Flat timing, the flat clock check and the four netlist simulations
+ran on the final netlists of both levels. Each figure below names the run
+that gave it; `runs/` holds the run table and records.
 
 ![Routed partition: SRAMs at the edges and the island, standard cells in blue, fill in grey](runs/hmg_strip_final.png)
 
