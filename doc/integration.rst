@@ -69,10 +69,31 @@ downstream measurement block. The port budgets of the specification
 so they hold only when the neighbours' link registers are clocked at that
 same arrival. The neighbours must match it within 0.3 ns at every corner,
 which is the window that the block itself keeps between its port registers
-and their mean. The arrival for each corner is measured on the block's
-clock tree and stated here once the tree has been built; until then the
-links are unchecked against the neighbours. After every core reset, and after a
-flush or ``ABORT``, the phase engine must restart all four taps at row 0,
+and their mean. The sign-off measured the mean arrival on the routed top
+(run 14 of the run table, with its own extraction; the register nearest
+the mean stands as the reference),
+from the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``s_axi_aclk`` (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.884
+     - 2.737
+   * - typical (1.2 V, 25 C)
+     - 1.851
+     - 1.774
+   * - fast (1.32 V, -40 C)
+     - 1.272
+     - 1.249
+
+A neighbour's link registers, and the AXI4-Lite master's registers for
+``s_axi_aclk``, are to be clocked within 0.3 ns of these at each corner.
+
+After every core reset, and after a flush or ``ABORT``, the phase engine must restart all four taps at row 0,
 column 0 once software has issued ``START``, and must drop any pixel that
 it had not delivered.
 

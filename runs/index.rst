@@ -142,9 +142,41 @@ deck on the GDS.
      - 0
      - not run
      - 
+   * - 12
+     - 5c1e2e3
+     - hmg_strip
+     - routed, ECO with antenna rounds, whole sign-off OPEN
+     - +0.190
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 417,782
+   * - 13
+     - 5c1e2e3
+     - jadraque_hmg
+     - routed; ECO reroute stopped in its 15th iteration
+     - -3.221 before the ECO
+     - 
+     - +0.035 before the ECO
+     - 0
+     - not run
+     - 
+   * - 14
+     - 0626010, 9fda514
+     - jadraque_hmg
+     - routed (0 violations), GDS, whole sign-off
+     - -0.420 flat
+     - -6.035 flat
+     - +0.043 flat
+     - 0
+     - TOPDRC
+     - TOPAREA
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
-partition* (run 6) *Top clock tree and the BIST result path* (runs 8
-to 10) and *First routed top* (run 11). Sign-off figures of runs 8 and 9 are the whole ``signoff run`` on
-the routed partition, with the sign-off's own extraction.
+partition* (run 6), *Top clock tree and the BIST result path* (runs 8
+to 10), *First routed top* (run 11) and *Partition ECO with antenna
+rounds, and the final top* (runs 12 to 14). Sign-off figures of runs 8, 9
+and 12 are the whole ``signoff run`` on the routed partition, with the
+sign-off's own extraction.

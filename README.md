@@ -24,24 +24,26 @@ that gave it; `runs/` holds the run table and records.
 
 ![Routed partition: SRAMs at the edges and the island, standard cells in blue, fill in grey](runs/hmg_strip_final.png)
 
+![Routed top: the four partitions in a row, the top's cells in the west region, the north and south bands and the channels](runs/jadraque_hmg_final.png)
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.190 ns, extracted, all modes; flat over both levels -0.878 ns, routed top before its ECO | partition sign-off, run 9; `make flat-timing`, run 11 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.029 ns; flat -0.020 ns (-0.057 ns at the slow corner) | partition sign-off, run 9; `make flat-timing`, run 11 |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.364 ns setup, +0.069 ns hold; aclk to clk +2.178 ns, +0.063 ns, all at 7.142 ns | `make flat-timing`, run 11 |
-| Scan shift | 25 MHz | partition +33.05 ns | partition sign-off, run 9 |
-| Modes | func, off, shift, bist | all four timed at every stage; early constraint checks pass at both levels | `make ci` |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.190 ns, extracted, all modes; top -0.902 ns (register-file read data); flat over both levels -0.420 ns | partition sign-off, run 12; top sign-off and `make flat-timing`, run 14 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.029 ns; top -0.050 ns (tap FIFO input); flat +0.043 ns (+0.065 ns at the slow corner) | partition sign-off, run 12; top sign-off and `make flat-timing`, run 14 |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.171 ns setup, +0.120 ns hold; aclk to clk +2.166 ns, +0.046 ns, all at 7.142 ns | `make flat-timing`, run 14 |
+| Scan shift | 25 MHz | partition +33.05 ns; flat +5.783 ns setup, +0.043 ns hold | partition sign-off, run 9; `make flat-timing`, run 14 |
+| Modes | func, off, shift, bist | all four timed at every stage and in both sign-offs | `make ci`; runs 12 and 14 |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
 | Cells | about 16,000 a partition, 11,000 top | 16,002 partition, 13,789 top (synthesis, no buffers or ties) | `make flow` |
 | Partition utilisation | 53% | 52.9% placed, 58.9% routed with tree, repair and diodes | `make checks`; partition sign-off, run 9 |
 | Outline | about 4:1, partitions in a row | 5,096.16 x 1,300.32 um (3.92:1) | `make checks` |
 | Channels | at most 40 um | 39.84 um | `make checks` |
-| Clock insertion | at most 5.1 ns, flat | 3.279 ns slow, 1.623 ns fast, flat over 17,493 clock pins | flat clock check, run 11 |
-| Clock skew | at most 0.7 ns, flat | 0.728 ns slow (missed), 0.407 ns fast | flat clock check, run 11 |
-| Static IR drop | 0.8% in each level at workload power | partition 0.21% (maps in `runs/ir/hmg_strip`); top not run | partition sign-off, run 9 |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top not run | partition sign-off, run 9 |
-| Power | | 75.0 mW a partition at the workload | partition sign-off, run 9 |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass with the routed partition and the placed top (bist 19 s, four-state 29 s, scan 131 s, power-off 134 s); not yet on the routed top | `make sims NETLIST_STRIP=build/hmg_strip/6_final.v`, 1477946 |
+| Clock insertion | at most 5.1 ns, flat | 3.294 ns slow, 1.645 ns fast, flat over 17,493 clock pins | flat clock check, run 14 |
+| Clock skew | at most 0.7 ns, flat | 0.737 ns slow (missed by three register-file pins on aclk), 0.428 ns fast | flat clock check, run 14 |
+| Static IR drop | 0.8% in each level at workload power | partition 0.21%; top VDD_AON 2.85%, VDD_MRG 1.25%, VSS 1.41% (missed; maps in `runs/ir/`) | partition sign-off, run 12; top sign-off, run 14 |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top TOPDRCLVS | partition sign-off, run 12; top sign-off, run 14 |
+| Power | | 75.0 mW a partition at the workload; TOPPOWER | partition sign-off, run 12; top sign-off, run 14 |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the final netlists of both levels (four-state 34 s, BIST 26 s, power-off 145 s, scan 155 s) | `make sims-final`, run 14 |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage`, 1949101 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, 1949101 |
 
@@ -98,24 +100,36 @@ flat-timing-refuses`.
 
 ## Open items
 
-- The top's GDS and whole `signoff run`, the flat timing and flat clock
-  check on its final netlist, the IR maps of VDD_AON, VDD_MRG and VSS at
-  the top, and the simulations of the final netlists.
-- Flat misses on the routed top before its ECO: setup -0.878 ns (output
-  FIFO delivered counter), hold -0.057 ns, clock skew 0.728 ns against
-  0.7 ns at the slow corner. The clock tree's south gated branches end up
-  to 0.22 ns late, since buffers can only add delay.
+- The top's sign-off misses, each in `signoff/pending` with its figure:
+  setup -0.902 ns and hold -0.052 ns; slew over 1 ns on 168 pins (the
+  scan enable tree and long nets) and fanout 16 at the west clock
+  branch's root; 53 antenna nets; clock pin slew of 170.8 ps on two
+  register-file pins of `aclk`; static IR drop on all three rails
+  (VDD_AON 2.85%, with all six of its taps on the north edge); and the
+  partition's abstract, which the top's database keeps from its
+  floorplan and which is 0.145 um narrower than the final one.
+  TOPDRCITEM
+- Flat misses on the final netlists: setup -0.420 ns (`tap2_valid` into a
+  tap FIFO clock gate, through a 1x gate with a 1.32 ns edge) and clock
+  skew 0.737 ns against 0.7 ns at the slow corner (three register-file
+  pins on `aclk` up to 0.037 ns early).
+- The top's ECO only extracts and reports. Redrawing every wire after its
+  repairs stalled the router, and keeping the untouched wires gave
+  311,458 violations (record *Partition ECO with antenna rounds, and the
+  final top*), so the top's long nets and electrical misses wait for a
+  repair that sees wire length on the routed top.
+- The clock branches' offsets for the estimate's error
+  (`estimate_offsets`) come from one measured run, not from a model of
+  the wires.
 - Flat timing gives func and bist the same figures, because the
   partitions' case analysis of the SRAMs' BIST enable is not in the
   top's constraints.
-- The partition's misses in `signoff/pending`: 6 antenna nets after the
-  ECO's rerouting and slew over 0.595 ns on 13 SRAM input pins behind the
-  ECO's hold delay cells.
+- The partition's miss in `signoff/pending`: slew over 0.595 ns on 13 SRAM
+  input pins, where a 1x repeater drives a long wire that the ECO's
+  wire-load model does not see.
 - The ECO's resizer repairs on the library's wire-load model, because it
   takes no parasitics from a SPEF (record *Top clock tree and the BIST
   result path*).
-- The clock arrival that the neighbours' link registers must match is
-  stated once the top's clock tree is routed (Integration, section Links).
 - The BIST fail path (`hmg_march` compare) survives as a mutant, because the
   testbench cannot inject an SRAM fault; the netlist BIST simulation does.
 - The UPF is read by no tool, and the VDD_MRG feed rail width is unproven.
