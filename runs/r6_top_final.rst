@@ -148,3 +148,54 @@ top's registers span 2.557 to 2.990 ns and the partitions' 2.607 to
 Simulations of the final netlists (``make sims-final``, both levels
 routed): four-state reset 34 s, BIST on all 16 SRAMs 26 s, power-off 145 s
 and scan shift through every chain 155 s, all PASS.
+
+The same four simulations and both flat checks were run again on the
+database of 9fda514 (the ECO's report-only mode now saves ahead of
+extraction), with the same figures; the simulations then took 50, 38, 214
+and 233 s beside the sign-off run.
+
+Whole sign-off of the top (run 14)
+----------------------------------
+
+``signoff run signoff/jadraque_hmg.toml --record`` on the database of
+9fda514, all four modes at the slow, typical and fast corners. A first
+whole run on the database of 0626010 found 8,136 Metal2, 1,394 Metal3
+and 435 Metal4 minimum-area violations in the routing check: the
+report-only ECO had saved the database after extraction, which drops the
+router's patches. It also failed structure and crossings for want of
+entries, which the configuration now has (the synchronisers of
+``pwr_good``, ``pwr_off_req`` and ``rst_n``, the scan inputs, and the AXI
+bits that the register map leaves unused), and rtl, since
+``design.json`` described ``s_axi_aresetn`` as a synchronous reset. That
+run was stopped in its DRC after 34 minutes; its other findings are the
+pending rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.902 ns at the slow corner, ``s_axi_araddr[3]`` to
+       ``u_regfile.s_axi_rdata[4]``, 93 endpoints; hold -0.052 ns,
+       ``tap2_data[37]`` into ``u_tap_fifo2``'s ring, at most 7 endpoints
+   * - electrical
+     - slew over 1 ns on 168 pins at the slow corner (worst 1.572 ns on a
+       scan enable pin) and 4 at typical and fast; fanout 16 at the west
+       clock branch's root
+   * - antenna
+     - 53 nets over 200, worst 385.5 on Metal2
+   * - clocks
+     - clock pin slew 170.8 ps at typical on two ``aclk`` register-file
+       pins (limit 150 ps)
+   * - macros
+     - the top's database keeps the placed partition's abstract from its
+       floorplan, and the final one reaches 0.145 um further east on every
+       layer
+   * - ir
+     - VDD_AON 2.85% (34.2 mV in the south band, far from its six taps on
+       the north edge), VDD_MRG 1.25%, VSS 1.41%, against 0.8%; at the
+       top, VDD_MRG is drawn at the partitions' four instance points only
+   * - routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants,
+       crossings, structure, power, sdc, constrained, exceptions, grid
+     - pass
