@@ -170,8 +170,8 @@ deck on the GDS.
      - -6.035 flat
      - +0.043 flat
      - 0
-     - TOPDRC
-     - TOPAREA
+     - 0
+     - 540,090
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed

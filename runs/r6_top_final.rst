@@ -196,6 +196,16 @@ pending rows below.
      - VDD_AON 2.85% (34.2 mV in the south band, far from its six taps on
        the north edge), VDD_MRG 1.25%, VSS 1.41%, against 0.8%; at the
        top, VDD_MRG is drawn at the partitions' four instance points only
+   * - levels
+     - the partition's own sign-off is OPEN (its electrical row)
+   * - drc
+     - 0 markers in 2,369 s, each partition taken as passed in its own
+       sign-off; density not checked
    * - routing, lvs, equiv, rtl, gatesim, bench, coverage, mutants,
        crossings, structure, power, sdc, constrained, exceptions, grid
      - pass
+
+The verdict is SIGNOFF OPEN: 23 checks pass and macros, antenna, ir,
+slack, clocks, electrical and levels are open, each on its pending row.
+Figures: power 333.29 mW at the workload, cell area 540,090 um2, wire
+length 2.54 m, 49,321 timed endpoints.

@@ -15,9 +15,10 @@ and streamed to GDS, with hand-off views. The partition's whole `signoff
 run` is OPEN: 27 checks pass (slack, DRC, LVS, antenna, routing, IR,
 power, equivalence, gate-level simulation) and the one that fails,
 electrical (slew over the SRAM inputs' limit on 13 pins), is listed in
-`signoff/pending`. The top's whole `signoff run` has run in all four modes
-at every corner and each of its misses stands in `signoff/pending` with
-its figure (record *Partition ECO with antenna rounds, and the final
+`signoff/pending`. The top's whole `signoff run` in all four modes at
+every corner is OPEN too: 23 checks pass (DRC, LVS, routing, equivalence,
+gate-level simulation, crossings) and each of its misses stands in
+`signoff/pending` with its figure (record *Partition ECO with antenna rounds, and the final
 top*). Flat timing, the flat clock check and the four netlist simulations
 ran on the final netlists of both levels. Each figure below names the run
 that gave it; `runs/` holds the run table and records.
@@ -41,8 +42,8 @@ that gave it; `runs/` holds the run table and records.
 | Clock insertion | at most 5.1 ns, flat | 3.294 ns slow, 1.645 ns fast, flat over 17,493 clock pins | flat clock check, run 14 |
 | Clock skew | at most 0.7 ns, flat | 0.737 ns slow (missed by three register-file pins on aclk), 0.428 ns fast | flat clock check, run 14 |
 | Static IR drop | 0.8% in each level at workload power | partition 0.21%; top VDD_AON 2.85%, VDD_MRG 1.25%, VSS 1.41% (missed; maps in `runs/ir/`) | partition sign-off, run 12; top sign-off, run 14 |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top TOPDRCLVS | partition sign-off, run 12; top sign-off, run 14 |
-| Power | | 75.0 mW a partition at the workload; TOPPOWER | partition sign-off, run 12; top sign-off, run 14 |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top 0 markers and LVS clean, each partition taken as passed in its own sign-off | partition sign-off, run 12; top sign-off, run 14 |
+| Power | | 75.0 mW a partition at the workload; 333.3 mW the whole block | partition sign-off, run 12; top sign-off, run 14 |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the final netlists of both levels (four-state 34 s, BIST 26 s, power-off 145 s, scan 155 s) | `make sims-final`, run 14 |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage`, 1949101 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants`, 1949101 |
@@ -108,7 +109,6 @@ flat-timing-refuses`.
   (VDD_AON 2.85%, with all six of its taps on the north edge); and the
   partition's abstract, which the top's database keeps from its
   floorplan and which is 0.145 um narrower than the final one.
-  TOPDRCITEM
 - Flat misses on the final netlists: setup -0.420 ns (`tap2_valid` into a
   tap FIFO clock gate, through a 1x gate with a 1.32 ns edge) and clock
   skew 0.737 ns against 0.7 ns at the slow corner (three register-file
