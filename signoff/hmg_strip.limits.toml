@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline from the RTL-freeze synthesis at 53% utilisation: 1,201.44 x 1,077.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 1294400

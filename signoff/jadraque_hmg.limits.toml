@@ -62,3 +62,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 560
+
+# outline from the RTL-freeze partitions, 40 um channels and the bands: 5,096.16 x 1,300.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 6626700
