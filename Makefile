@@ -18,8 +18,11 @@ KLAYOUT := klayout -b -zz
 # simulations of the netlists, flat timing across both levels
 include sim/sim.mk
 include scripts/flat_timing.mk
+include scripts/ir_total.mk
+include scripts/clamps.mk
+include scripts/handoff.mk
 
-.PHONY: signoff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+.PHONY: signoff antenna-strict ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -39,8 +42,8 @@ KEY_$(1)_floorplan := $$(call hash,$$(KEY_$(1)_synth) $$(foreach block,$(2),$$(K
   constraints/$(1)/clocks.sdc constraints/$(1)/ports.sdc)
 KEY_$(1)_scan := $$(call hash,$$(KEY_$(1)_floorplan),flow/scan.tcl)
 KEY_$(1)_pdn := $$(call hash,$$(KEY_$(1)_scan),flow/pdn.tcl flow/pdn_$(1).tcl)
-KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl)
-KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl)
+KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl $$(wildcard flow/regions_$(1).tcl))
+KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl $$(wildcard flow/scan_tree_$(1).tcl))
 KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place) $$(foreach block,$(2),$$(KEY_$$(block)_handoff)),flow/cts.tcl flow/cts_$(1).tcl $$(CTS_FILES_$(1)))
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
 KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
@@ -174,8 +177,22 @@ signoff: gds views
 	status=0; \
 	signoff run signoff/hmg_strip.toml --record || status=1; \
 	signoff run signoff/jadraque_hmg.toml --record || status=1; \
-	for target in checks clock-check flat-timing sims-final; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in checks clock-check flat-timing sims-final ir-total clamp-check; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
+
+# The kit's antenna deck counts a gate as protected when only a higher metal joins its driver's diffusion,
+# which passes most nets across the partitions' edges. This copy counts diffusion only where it is a diode
+# (ratios up to 220 against the limit of 200 may stand). It takes over half an hour on the top's GDS.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+antenna-strict: $(BUILD)/jadraque_hmg/6_final.gds
+	@mkdir -p $(BUILD)/antenna_strict
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(BUILD)/antenna_strict/strict.drc
+	grep -q '"d" => diode, var =>' $(BUILD)/antenna_strict/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(' $(BUILD)/antenna_strict/strict.drc
+	klayout -b -r $(BUILD)/antenna_strict/strict.drc -rd input=$< -rd topcell=jadraque_hmg \
+	  -rd report=$(BUILD)/antenna_strict/antenna.lyrdb > $(BUILD)/antenna_strict/klayout.log 2>&1
+	python3 scripts/antenna_strict.py $(BUILD)/antenna_strict/antenna.lyrdb $(BUILD)/antenna_strict/summary.txt
 
 # drop maps of every rail, from the whole sign-off runs' static IR analysis at the typical corner
 ir-maps:
@@ -210,13 +227,18 @@ checks: $(BUILD)/hmg_strip/6_place.odb $(BUILD)/jadraque_hmg/6_place.odb
 	$(call check,hmg_strip,$(BUILD)/hmg_strip/6_place.odb)
 	$(call check,jadraque_hmg,$(BUILD)/jadraque_hmg/6_place.odb)
 
-check-refuses: $(BUILD)/hmg_strip/5_gplace.odb
+check-refuses: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/5_gplace.odb
 	@mkdir -p $(BUILD)/flow_scratch
 	env LEVEL=hmg_strip BUILD=$(BUILD)/hmg_strip ODB=$< OUT=$(BUILD)/flow_scratch/damaged.odb \
 	  $(OPENROAD) scripts/damage_floorplan.tcl > $(BUILD)/flow_scratch/damage.log 2>&1
 	if $(call check,hmg_strip,$(BUILD)/flow_scratch/damaged.odb) > $(BUILD)/flow_scratch/damaged_check.log 2>&1; then \
 	  echo "the floorplan check passed a rotated sram"; exit 1; fi
 	grep "FAIL orientation" $(BUILD)/flow_scratch/damaged_check.log
+	env ODB=$(BUILD)/jadraque_hmg/5_gplace.odb OUT=$(BUILD)/flow_scratch/damaged_top.odb \
+	  $(OPENROAD) scripts/damage_regions.tcl > $(BUILD)/flow_scratch/damage_top.log 2>&1
+	if $(call check,jadraque_hmg,$(BUILD)/flow_scratch/damaged_top.odb) > $(BUILD)/flow_scratch/damaged_top_check.log 2>&1; then \
+	  echo "the floorplan check passed a register file gate outside its region"; exit 1; fi
+	grep "FAIL region west u_regfile" $(BUILD)/flow_scratch/damaged_top_check.log
 
 # ci: the sign-off's source checks, both levels through global placement with their checks,
 # and the early constraint checks of both levels
@@ -266,7 +288,13 @@ runs/%_final.png: $(BUILD)/%/6_final.odb scripts/layout_boxes.tcl scripts/layout
 	env ODB=$< BOXES=$(BUILD)/$*/reports/final.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/reports/final.boxes $@ 700 $(PICTURE_HIDE_$*)
 
-pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png runs/hmg_strip_final.png runs/jadraque_hmg_final.png
+# the top's cells coloured by unit: tap FIFOs blue, alignment yellow, output FIFOs and clamps green,
+# register file and shadow red, power controller purple, BIST orange, clock buffers black
+runs/jadraque_hmg_units.png: $(BUILD)/jadraque_hmg/6_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	env ODB=$< UNITS=1 BOXES=$(BUILD)/jadraque_hmg/reports/units.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/jadraque_hmg/logs/picture_units.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/jadraque_hmg/reports/units.boxes $@ 1000 $(PICTURE_HIDE_jadraque_hmg) fill
+
+pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png runs/hmg_strip_final.png runs/jadraque_hmg_final.png runs/jadraque_hmg_units.png
 
 # each flow check fails once on a damaged copy of the placed partition: a constraint that matches
 # nothing, an unconnected supply pin, a macro off the grid and a register with no clock

@@ -74,6 +74,7 @@
       "+test=flush",
       "+test=power",
       "+test=bist",
+      "+test=sram_fault",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -106,3 +106,92 @@ and the top directly, and ``scan_en`` shifts the twelve chains
 (``scan_in[K]`` to ``scan_out[K]``). Chains 0 to 10 are clocked by
 ``clk`` and chain 11 by ``s_axi_aclk``; both clocks run at 25 MHz during
 shift. Memory BIST runs in the application through ``CTRL.BIST``.
+
+Hand-off files
+--------------
+
+Each level is delivered as a folder of its own, ``hmg_strip`` for the
+partition and ``jadraque_hmg`` for the top. ``make handoff`` writes both
+into ``build/handoff/`` from the level's final database, the whole
+sign-off run of the level and the simulations of the final netlists.
+Nothing is rebuilt by it. In the table, LEVEL stands for the name of the
+level and MODE for a mode of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Producing step
+   * - ``LEVEL.gds``
+     - Complete layout, the partitions included at the top
+     - ``gds``
+   * - ``LEVEL.lef``
+     - Abstract, every layer that the level uses blocked over the whole die
+     - ``views``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C), each on the flow's nominal extraction
+     - ``views``
+   * - ``LEVEL.v``
+     - Netlist of the final database, without supply pins
+     - ``finish``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the sign-off extraction at each corner
+     - sign-off run, parasitics
+   * - ``LEVEL_MODE.sdc``
+     - Clock, mode and port constraints of one mode, in that order
+     - ``mode_sdc(MODE)`` of the level's flow settings
+   * - ``jadraque_hmg.upf``
+     - Power intent of the block, the same file in both folders
+     - source
+   * - ``ir/RAIL.png``, ``ir/RAIL.txt``
+     - Static drop map of one rail at the typical corner, and its worst point
+     - sign-off run, ir, drawn by ``scripts/ir_map.py``
+   * - ``sim/power.log``, ``sim/bist.log``
+     - Power-off and BIST simulations of both levels' final netlists,
+       the same files in both folders
+     - ``sims-final``
+   * - ``MANIFEST``
+     - Commit, state of the tree, sign-off verdict and a line for every
+       other file
+     - ``handoff``
+
+The modes are func, bist and shift at both levels, and off at the top
+only. The partition's rails are VDD and VSS. Its VDD is VDD_MRG at the
+top, where the rails are VDD_AON, VDD_MRG and VSS. VDD_MRG reaches only the
+partitions' supply pins at the top, so its map there holds one point for
+each partition.
+
+The sign-off extracts once, with the kit's nominal rules. The slow and
+fast SPEF files are that extraction with its capacitance unit set to
+1.12 pF and 0.88 pF, and the resistance is the same in all three.
+
+``MANIFEST`` begins with the level, the commit (``git rev-parse HEAD``)
+followed by ``clean`` or ``dirty``, a ``changed`` line for every path that
+``git status`` reports, and the verdict of the sign-off run. The verdict
+is recorded and not judged. Then every other file has a line with its
+name, size in bytes, SHA-256 and producing step.
+
+A level is refused when its set is incomplete or does not belong to one
+final database. Every file at fault is named (``HANDOFF FAIL: file:
+reason``), and the level is left without a folder, even one from an
+earlier run. The level is refused when:
+
+- a file is missing,
+- a view, the netlist, the GDS, a SPEF file or a drop result is older than
+  the level's ``6_final.odb``,
+- a simulation log is older than the ``6_final.v`` of either level, has
+  no ``PASS`` line or has a line that begins with ``FAIL``,
+- the final database, the GDS or the abstract is older than its stage key,
+  or was built for another key than the current sources give,
+- the top's final database is older than the partition's abstract,
+- a file that the sign-off run read has changed since (its report gives
+  the SHA-256 of each),
+- a source changes while it is copied.
+
+A refused input is made again by its own target (``finish``, ``gds``,
+``views``, the sign-off run or ``sims-final``), and ``make handoff`` is run
+after it. ``make handoff-refuses`` checks the refusal on a linked scratch
+copy of the top, once with its typical SPEF removed and once with a BIST
+log older than its netlist.

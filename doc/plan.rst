@@ -353,7 +353,8 @@ synchronisers and the power controller resets nothing.
      - Held by case analysis
    * - ``func``
      - clk 7.142, aclk 14.284
-     - ``test_mode`` 0, ``scan_en`` 0, every SRAM's ``A_BIST_EN`` 0
+     - ``test_mode`` 0, ``scan_en`` 0, every SRAM's ``A_BIST_EN`` and
+       ``A_BIST_MEN`` 0
    * - ``off``
      - clk 7.142, aclk 14.284
      - as ``func``, and the clamp enable 1
@@ -362,7 +363,13 @@ synchronisers and the power controller resets nothing.
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``bist``
      - clk 7.142, aclk 14.284
-     - ``test_mode`` 0, ``scan_en`` 0, every SRAM's ``A_BIST_EN`` 1
+     - ``test_mode`` 0, ``scan_en`` 0, every SRAM's ``A_BIST_EN`` 1 and
+       ``A_MEN`` 0
+
+The SRAM views time both ports whatever ``A_BIST_EN`` holds, so each mode
+also holds the memory enable of the port that it leaves idle. The march
+engine raises ``A_BIST_MEN`` only in its run state, in which it also drives
+``A_BIST_EN``, and the row store gates ``A_MEN`` off while BIST is busy.
 
 The partition has ``func``, ``shift`` and ``bist``. With its supply off it
 has nothing to time, so ``off`` belongs to the top, which times the clamps
@@ -461,6 +468,66 @@ partitions drop onto their TopMetal1 pins, and VDD_AON runs in the top's
 regions. Six TopMetal2 taps feed each rail: VDD_AON's on the north edge,
 VDD_MRG's on the south edge, and VSS's three on each edge.
 
+Each unit of the top is held to its region during global placement: the
+register file, configuration shadow, command unit, power controller and
+BIST sequencer in the west region, each tap FIFO with its BIST clamps in
+the north band above its strip, each output FIFO with its height and scan
+clamps in the south band below it, and the alignment controller in the
+middle 160 um of the north band. The band segments of neighbouring strips
+meet in the middle of the channel. Synthesis keeps each unit's instance
+name on its gates, so the regions find their cells by name. The regions
+are fences, which repair and clock buffers could not enter, so they are
+removed after global placement and the floorplan check holds each unit to
+its region from then on.
+
+Power grid
+----------
+
+The grid is sized from a resistance budget at the workload's power. Each
+level may drop 0.8% of 1.2 V, which is 9.6 mV. The workload draws 62.5 mA
+from VDD_MRG in each partition (250 mA in all), 27.6 mA from VDD_AON in the
+top and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
+0.0145 ohm per square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Shape
+     - Current
+     - Drop (mV)
+   * - VDD_MRG taps along the south rail
+     - TopMetal2, 17.5 um wide, taps 820 um apart
+     - 42 mA a tap
+     - 2.7
+   * - VDD_MRG up the partition's VDD straps to its middle
+     - 16 TopMetal1 straps of 8 um
+     - 62.5 mA
+     - 5.5
+   * - VDD_AON from the north band to the south band
+     - TopMetal1 straps of 10 um, 20 um in the west region and 10 um in
+       each channel and the east margin
+     - 7 mA (a quarter of the top)
+     - 2.7
+   * - VDD_AON and VSS along a band
+     - TopMetal2 straps of 12 um at a 40 um pitch, two or three of each
+       net a band
+     - up to 46 mA a VSS tap
+     - 3.9
+
+The partition's straps are 8 um wide, because the top feeds VDD_MRG from the
+south edge alone and the whole partition's current climbs them. Their via
+stacks to the Metal1 rails keep four columns, so Metal2 to Metal5 stay free
+beside them. The top's TopMetal1 straps stand 77.58 um apart, one sixteenth
+of the partition pitch, so that a VDD_AON and a VSS strap of 10 um stand in
+the middle of every channel and leave about 7 um of TopMetal1 and every
+lower layer to the channel's signals and clock branches. The south rail
+lies in the die margin and the band's first strap 5 um above it. The rail
+and the partition's climb add to 8.2 mV on VDD_MRG, the largest of the
+three rails, and the figures above take a partition's current as drawn
+through its middle, which overstates the drop measured on the last routed
+top by about two times.
+
 Budgets
 -------
 
@@ -515,3 +582,15 @@ share of one 7.142 ns period.
    * - ``bist_done``, ``bist_fail``, ``scan_out`` outputs
      - 4.0
      - clamp, then up to 4.5 mm to the sequencer or the west edge
+
+Wire length
+-----------
+
+Global routing's repair bounds every wire to 500 um. A wire of length L
+driven by a 1x buffer, the weakest that repair places, has a far-end edge of
+about 6.3 ps/fF times its load plus 1.1 r c L\ :sup:`2`, with the estimate's
+r = 2.07 ohm/um and c = 0.173 fF/um at the slow corner. The sign-off's
+extraction gives edges up to 24% slower than this estimate, and repair keeps
+30% slew margin, so the estimate must stay at 0.7 ns for the 1 ns limit.
+With a 10 fF load that holds up to L = 495 um. A 1,000 um bound left 168
+pins over the limit on the routed top.

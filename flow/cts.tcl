@@ -17,15 +17,16 @@ foreach {sram gate capture} $sram_feeds {
 }
 
 # tree
-# IHP's fanout limit of 8 holds on clock nets too, so leaves take eight sinks at most
+# IHP's fanout limit of 8 holds on clock nets too, so leaves take seven sinks, which leaves room for the
+# antenna diode that global routing may add (a partition leaf came out with nine loads).
 set tree_options {}
 if {$clock_trunk} {
   source flow/clock_trunk.tcl
   set tree_options [list -clk_nets [join $clock_nets " "] -obstruction_aware]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_diameter \
-  -macro_clustering_size 8 -distance_between_buffers $buffer_distance -apply_ndr none {*}$tree_options
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter $cluster_diameter \
+  -macro_clustering_size 7 -distance_between_buffers $buffer_distance -apply_ndr none {*}$tree_options
 
 # each sram takes its own buffer on its capture gate's clock net, so it is clocked ahead of its capture registers
 foreach {sram gate capture} $sram_feeds {
@@ -37,6 +38,46 @@ foreach {sram gate capture} $sram_feeds {
     -location [list [um $x] [um $y]] -buffer_name sram_clkbuf -net_name sram_clk
 }
 repair_clock_nets
+
+# The tree builder can leave a clock buffer over the fanout limit of 8 (nine sinks on a partition leaf, 16 at
+# the top's west branch), so such a net hands its eastern half to a buffer of its driver's size placed among
+# them. Bus brackets in the pin names become single-character wildcards, as the pin lookup loses their escapes.
+set split 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set crowded {}
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= 8 || ![string match clk* [$driver getName]]} continue
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lappend crowded $net $driver $loads
+  }
+  if {![llength $crowded]} break
+  foreach {net driver loads} $crowded {
+    set placed {}
+    foreach iterm $loads { lappend placed [list [lindex [$iterm getAvgXY] 1] [$iterm getAvgXY] $iterm] }
+    set placed [lsort -integer -index 0 $placed]
+    set moved [lrange $placed [expr {[llength $placed] / 2}] end]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $moved {
+      set iterm [lindex $entry 2]
+      lappend pins [string map {\\\[ ? \\\] ? \[ ? \] ?} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [lindex $entry 1] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [um [expr {$sum_x / [llength $moved]}]] [um [expr {$sum_y / [llength $moved]}]]]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] -load_pins $pins -location $location \
+      -buffer_name [$driver getName]_split -net_name [$net getName]_split
+    incr split
+  }
+}
+puts "clock fanout: $split nets split"
 detailed_placement
 
 # port budgets from the built tree
@@ -118,7 +159,7 @@ repair_design
 detailed_placement
 hold_scan_off
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 free_scan
 estimate_parasitics -placement

@@ -19,7 +19,3 @@ set branch_drop 12.0
 # the south band's chains end at its middle, and sinks below the partitions' middle join them
 set south_y 50.0
 set south_top 636.0
-# Extraction put the branches fed down the channels 0.23 to 0.51 ns earlier than placement's estimate, and
-# the west branch 0.19 ns earlier, with the other branches within 0.10 ns (ECO's measurement at 5c1e2e3), so
-# those branches aim later by about the mean of what was measured.
-set estimate_offsets {south 0.35 west 0.15}

@@ -41,44 +41,56 @@ if {[info exists eco_repair] && !$eco_repair} {
   exit
 }
 
-# The resizer takes no parasitics from a SPEF and so repairs on the library's wire-load model here
-# (EST-0027). On the partition that left setup +0.295 ns and hold +0.038 ns once extracted, where
-# placement's estimate left -0.093 ns and -0.139 ns, and an estimate from a fresh global route of the
-# routed database failed to build one net's tree (RSZ-0074).
+# every signal net's pins, with their cells' masters and places, to find the nets that the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { dict set signatures [$net getName] [net_signature $net] }
+}
+
 remove_fillers
-global_route -start_incremental
 # the top's clock branches meet the partitions' registers again on the extracted clock tree
 if {$clock_trunk} {
   source flow/clock_balance.tcl
   balance_branches $clock_root_buffer
 }
-# Margins, since the sign-off extracts the slow corner with maximum RC, 24% slower on the worst slew than here.
-# The wire-load model cannot see a long wire, so a level may bound wire length.
-set design_repair [list -slew_margin 30 -cap_margin 20]
-if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
-repair_design {*}$design_repair
+# Setup and hold are repaired on the extracted routing, and the electrical repair stays with global routing.
+# The resizer sees no routed wire here: ahead of hold repair it put a 1x buffer beside the driver of a 430 um
+# net into an SRAM input (0.82 ns at the sign-off's slow corner), after it on placement's estimate it put 12
+# buffers on 16 nets that extraction had found clean, and on the database's global routes it stopped where a
+# net's guides missed a pin (RSZ-0074). Every net is then routed globally again.
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 free_scan
 repair_timing -hold -hold_margin $eco_hold_margin
-# Hold repair's delay cells have slow edges: on the partition 13 SRAM inputs were left over their Liberty
-# limit of 0.595 ns behind them, so the electrical repair runs once more after it.
-repair_design {*}$design_repair
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt
 global_connect
 
-# Every signal wire goes, and the router draws them again along the new guides. Keeping the wires of
-# untouched nets left merged nets with non-orthogonal jumps where a buffer had been (DRT-1010).
+# A level may redraw only the nets whose pins, cells or places changed, a net merged where a buffer went
+# among them. Otherwise every signal wire goes, and the router draws them again along the new guides.
+set touched_only [expr {[info exists eco_reroute] && $eco_reroute eq "touched"}]
 set rewired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
+  if {$wire eq "NULL"} continue
+  set name [$net getName]
+  if {$touched_only && [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  odb::dbWire_destroy $wire
+  incr rewired
 }
 puts "eco: $rewired nets rewired"
 

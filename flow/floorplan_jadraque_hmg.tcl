@@ -34,3 +34,20 @@ set east_edge [[[$block findInst [lindex $partitions end]] getBBox] xMax]
 foreach row [$block getRows] {
   if {[[$row getBBox] xMin] >= $east_edge} { odb::dbRow_destroy $row }
 }
+
+# Power intent. read_upf stops at the file's first command (upf_version), so the domains and the isolation
+# strategy are entered with the commands that OpenROAD takes, and the clamp check compares the netlist with
+# the file's whole isolation list.
+create_power_domain PD_AON
+create_power_domain PD_MRG -elements $partitions
+set_isolation iso_strips -domain PD_MRG -applies_to outputs -clamp_value 0 \
+  -isolation_signal clamp_enable -isolation_sense high -location parent
+
+# Each partition output runs straight to its clamp. A repair buffer ahead of the clamp would sit on VDD_AON
+# with its input floating while VDD_MRG is off.
+foreach name $partitions {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} { $net setDoNotTouch 1 }
+  }
+}

@@ -3,10 +3,16 @@ source flow/$::env(LEVEL).tcl
 source flow/pins_$design.tcl
 load_stage 4_pdn
 
+if {[info exists unit_regions]} {
+  source $unit_regions
+  hold_units
+}
+
 # cells first with pins fixed, then pins by connectivity, then cells again
 global_placement -skip_io -density $place_density
 place_pins_by_edge
 global_placement -density $place_density {*}$placement_modes
+if {[info exists unit_regions]} { release_units }
 
 source flow/stitch.tcl
 

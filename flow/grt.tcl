@@ -56,15 +56,15 @@ if {$antenna_repair} {
 # repair on the routing estimate, whose wires are longer than placement's, then route the changes
 estimate_parasitics -global_routing
 global_route -start_incremental
-# margins, since the first routed partition came out with 275 pins over the slew limit once extracted.
-# The scan enable is still free here, since repair_design leaves a net under case analysis alone.
-# A level may bound wire length, since the estimate hid long nets: on the top a 1.9 mm net from a 2x buffer
-# came out of extraction with a 2.4 ns edge.
-set design_repair [list -slew_margin 20 -cap_margin 20]
+# Slew keeps 30% because sign-off's extraction at the slow corner gives up to 24% slower edges than this
+# estimate, so that the ECO finds nothing left (a margin of 20 left 13 partition pins over). The scan enable
+# is still free here, since repair_design leaves a net under case analysis alone. Wire length is bounded,
+# since the estimate hid long nets (a 1.9 mm net from a 2x buffer came out with a 2.4 ns edge).
+set design_repair [list -slew_margin 30 -cap_margin 20]
 if {[info exists max_wire_length]} { lappend design_repair -max_wire_length $max_wire_length }
 repair_design {*}$design_repair
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 free_scan
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

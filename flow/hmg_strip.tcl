@@ -4,6 +4,7 @@ set blocks {}
 # synthesis
 set clock_period_ps 7142
 set blackboxes {}
+set keep_units 0
 
 # constraints
 set flow_sdc {constraints/hmg_strip/clocks.sdc constraints/hmg_strip/ports.sdc}
@@ -33,6 +34,7 @@ set pin_layers {Metal2 Metal4}
 set power_nets {VDD}
 set ground_nets {VSS}
 set supply_pin_layer TopMetal1
+set strap_width 8.0
 
 # scan
 set scan_masters {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -48,4 +50,5 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.05
+set setup_repair_options {}
 set hold_margin 0.02

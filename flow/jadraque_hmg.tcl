@@ -4,6 +4,8 @@ set blocks {hmg_strip}
 # synthesis
 set clock_period_ps 7142
 set blackboxes {hmg_strip}
+# gates keep their unit's name, for the floorplan's regions
+set keep_units 1
 
 # constraints
 set flow_sdc {constraints/jadraque_hmg/clocks.sdc constraints/jadraque_hmg/ports.sdc}
@@ -21,6 +23,7 @@ set north_band 120.0
 set south_band 100.0
 set die_margin 4.8
 set halo 4.0
+set align_half_width 80.0
 
 # pins
 set west_pins {rst_n s_axi_* irq pwr_* test_mode scan_*}
@@ -32,23 +35,35 @@ set power_nets {VDD_AON VDD_MRG}
 set ground_nets {VSS}
 set supply_pin_layer TopMetal2
 set supply_taps 6
+set switched_rail {1.0 18.5}
+set band_strap_width 12.0
+set band_strap_offset 22.0
+set strap_width 10.0
+set strap_spacing 5.0
+set straps_per_strip 16
 
 # scan
 set scan_masters {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set scan_enable scan_en
+set scan_enable_tree flow/scan_tree_jadraque_hmg.tcl
+set scan_enable_cell sg13g2_buf_8
 set chain_limit 2000
 set chains {{8 clk} {9 clk} {10 clk} {11 aclk}}
 # first stages of the hmg_sync2 and hmg_reset_sync instances
 set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_reset.stage\[0\]_reg}
 
 # placement
-set place_density 0.60
-# Routability mode gave up with 77% of tiles over (GPL-0089) in the thin bands and spread each output
-# FIFO over the whole south band, so the top places for timing and wire length alone.
-set placement_modes {-timing_driven -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20}
+set place_density 0.65
+set unit_regions flow/regions_jadraque_hmg.tcl
+# Wire length alone, with each unit held to its region. Routability mode gave up with 77% of tiles over
+# (GPL-0089) in the thin bands, and timing-driven mode stops in its buffering (RSZ-2008) on a net that
+# leaves its region, since the fences leave no room for a buffer along it.
+set placement_modes {}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 # the bands carry the configuration buses across the die on Metal3 and Metal5 alone, so they keep more of them
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.05
+# a pin swap on a clamp would move the partition's kept net to its other input (ODB-0373)
+set setup_repair_options {-skip_pin_swap}
 set hold_margin 0.02

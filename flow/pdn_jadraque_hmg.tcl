@@ -15,8 +15,9 @@ $switched setSpecial
 set core [$block getCoreArea]
 set first [[$block findInst [lindex $partitions 0]] getBBox]
 set last [[$block findInst [lindex $partitions end]] getBBox]
-set rail [list [$first xMin] [dbu 1.0] [$last xMax] [dbu 6.5]]
+set rail [list [$first xMin] [dbu [lindex $switched_rail 0]] [$last xMax] [dbu [lindex $switched_rail 1]]]
 odb::dbSBox_create [odb::dbSWire_create $switched ROUTED] [$tech findLayer TopMetal2] {*}$rail STRIPE
+
 
 proc drop_pins {pin net side end} {
   global partitions
@@ -55,9 +56,18 @@ $bpin setPlacementStatus FIRM
 # top regions: rails, TopMetal1 straps and TopMetal2 straps, pins on TopMetal2
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 10.0 -nets {VDD_AON VSS}
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# VDD_AON reaches the south band only through the west region and the channels, so the TopMetal1 straps
+# are wide, and their pitch divides the partition pitch so that a VDD_AON and VSS pair stands in the middle
+# of every channel
+set second [[$block findInst [lindex $partitions 1]] getBBox]
+set strip_pitch [um [expr {[$second xMin] - [$first xMin]}]]
+set strap_pitch [expr {$strip_pitch / $straps_per_strip}]
+set channel_centre [expr {([um [$first xMax]] + [um [$second xMin]]) / 2}]
+set strap_offset [expr {fmod($channel_centre - ($strap_spacing + $strap_width) / 2 - [um [$core xMin]], $strap_pitch)}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+  -nets {VDD_AON VSS} -starts_with POWER
+add_pdn_stripe -grid top -layer TopMetal2 -width $band_strap_width -spacing 8.0 -pitch 40.0 -offset $band_strap_offset -nets {VDD_AON VSS}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # partitions: TopMetal2 straps of VDD_MRG and VSS dropping onto their TopMetal1 pins

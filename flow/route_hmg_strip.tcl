@@ -7,3 +7,5 @@ set antenna_repair 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # hold repair on the extracted routing keeps 50 ps for the difference from sign-off's own extraction
 set eco_hold_margin 0.05
+# from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
+set max_wire_length 500

@@ -12,6 +12,7 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 }
 
 set slang_args [list -D SYNTHESIS --top $design]
+if {$keep_units} { lappend slang_args --keep-hierarchy }
 foreach module $blackboxes { lappend slang_args --blackboxed-module $module }
 read_slang {*}$slang_args {*}$::env(FILES)
 hierarchy -check -top $design
@@ -27,8 +28,13 @@ setattr -set keep 1 t:sg13g2_*
 
 # delay chains become flops bit by bit, so that every flop keeps its register's name
 memory -nowiden -nordff
-synth -flatten -top $design -run :fine
-synth -top $design -run fine:
+if {$keep_units} {
+  synth -top $design -run :fine
+  synth -top $design -run fine:check
+} else {
+  synth -flatten -top $design -run :fine
+  synth -top $design -run fine:
+}
 yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
@@ -43,6 +49,16 @@ foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 }
 abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
   -liberty $cell_lib -D $clock_period_ps {*}$dont_use
+# Each unit's gates take its instance name as a prefix, so that the floorplan can find a unit by query.
+# The units are mapped one by one and then flattened.
+if {$keep_units} {
+  set units [lsearch -all -inline -not [tee -q -s result.string select -list $design/c:u_*] $design/u_strip*]
+  flatten -scopename
+  foreach unit $units {
+    set name [lindex [split $unit /] 1]
+    yosys rename -enumerate -pattern "$name._%_" "c:\$*" a:scopename=$name a:scopename=$name.* %u %i
+  }
+}
 splitnets
 opt_clean -purge
 

@@ -9,7 +9,24 @@ if {$stage ni {5_gplace 6_place}} { final_block_views }
 if {![info exists ::env(CORNER)]} {
   read_views
   read_db $build/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.part
+
+  # Every blockage covers the whole die. The occupied box of the routed partition reached 0.145 um past
+  # the core on every layer (a via on the track at the core's east edge), so it differed from the placed one,
+  # and the die margin would otherwise be open to the top's wires.
+  set die [[ord::get_db_block] getDieArea]
+  set die_rect [format "RECT  %s %s %s %s ;" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  set file [open $views/$design.lef.part]
+  set text [read $file]
+  close $file
+  set obstruction [string first "\n  OBS" $text]
+  if {$obstruction < 0} { fail "abstract without obstructions" }
+  set head [string range $text 0 $obstruction]
+  set tail [regsub -all {RECT +[-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} [string range $text [expr {$obstruction + 1}] end] $die_rect]
+  set file [open $views/$design.lef w]
+  puts -nonewline $file $head$tail
+  close $file
+  file delete $views/$design.lef.part
   exit
 }
 

@@ -233,5 +233,26 @@ foreach inst [$block getInsts] {
 }
 judge "scan flops chained" [expr {![llength $loose]}] "[llength $loose] scan flops on no chain"
 
+# units in their regions, where the level has them; legalisation and repair may move a cell a little
+if {[info exists unit_regions]} {
+  source $unit_regions
+  set slack [dbu 20.0]
+  foreach region [unit_regions] {
+    lassign $region name box units
+    lassign $box x0 y0 x1 y1
+    foreach unit $units {
+      set cells [unit_cells $unit]
+      set outside {}
+      foreach inst $cells {
+        set place [$inst getBBox]
+        if {[$place xMin] < $x0 - $slack || [$place xMax] > $x1 + $slack || [$place yMin] < $y0 - $slack || [$place yMax] > $y1 + $slack} {
+          lappend outside [$inst getName]
+        }
+      }
+      judge "region $name $unit" [expr {[llength $cells] && ![llength $outside]}] "[llength $cells] cells, [llength $outside] outside: [lrange $outside 0 2]"
+    }
+  }
+}
+
 puts "[expr {$failures ? "FLOORPLAN CHECK FAIL" : "FLOORPLAN CHECK PASS"}]: $failures failures"
 exit [expr {$failures ? 1 : 0}]

@@ -9,7 +9,7 @@ proc fail_now {message} {
 # table over every mode and corner, from the results the sessions left
 if {![info exists ::env(MODE)]} {
   set columns {mode corner setup_wns setup_tns hold_wns hold_tns recovery_wns recovery_tns removal_wns removal_tns
-    clk_aclk_setup clk_aclk_hold aclk_clk_setup aclk_clk_hold crossing_req cells seconds}
+    clk_aclk_setup clk_aclk_hold aclk_clk_setup aclk_clk_hold crossing_req sram_ends cells seconds block_case}
   set table [open $out/flat_timing.csv w]
   puts $table [join $columns ,]
   set text [open $out/flat_timing.txt w]
@@ -23,7 +23,7 @@ if {![info exists ::env(MODE)]} {
       if {![file exists $out/$name.result]} {
         set last {}
         if {[file exists $out/$name.log]} { set last [exec tail -1 $out/$name.log] }
-        puts $table "$mode,$corner[string repeat , 15]"
+        puts $table "$mode,$corner[string repeat , [expr {[llength $columns] - 2}]]"
         puts $text [format "%-6s %-5s no result, see %s" $mode $corner $out/$name.log]
         lappend failures "$name left no result ($last)"
         continue
@@ -35,6 +35,8 @@ if {![info exists ::env(MODE)]} {
       puts $table [join $row ,]
       puts $text [format $format {*}$row]
       foreach failure [dict get $result failures] { lappend failures "$name $failure" }
+      set block_case($name) [dict get $result block_case]
+      set sram_ends($name) [dict get $result sram_ends]
 
       # a session that stopped after its result was written
       if {[file exists $out/$name.status]} {
@@ -45,7 +47,21 @@ if {![info exists ::env(MODE)]} {
   }
   close $table
   close $text
+
+  # func and bist must differ at least in what they hold inside the partitions
+  set notes {}
+  foreach corner $::env(CORNERS) {
+    if {[info exists block_case(func_$corner)] && [info exists block_case(bist_$corner)]
+        && $block_case(func_$corner) eq $block_case(bist_$corner)} {
+      lappend failures "func and bist $corner hold the same case analysis in the partitions ($block_case(func_$corner))"
+    }
+    if {[info exists sram_ends(func_$corner)] && [info exists sram_ends(bist_$corner)]
+        && $sram_ends(func_$corner) eq $sram_ends(bist_$corner)} {
+      lappend notes "func and bist $corner time the same macro setup checks, $sram_ends(func_$corner) on the functional/bist ports"
+    }
+  }
   puts [exec cat $out/flat_timing.txt]
+  foreach note $notes { puts "note: $note" }
   foreach failure $failures { puts "  $failure" }
   if {[llength $failures]} {
     fail_now "[llength $failures] problems over [llength $::env(MODES)] modes and [llength $::env(CORNERS)] corners, first: [lindex $failures 0]"
@@ -82,6 +98,12 @@ set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 set instances {u_strip0 u_strip1 u_strip2 u_strip3}
+
+# Each top mode runs the partitions in one of their own modes. With their supply off they have none,
+# so off takes func's.
+set block_constraints [expr {[info exists ::env(BLOCK_CONSTRAINTS)] ? $::env(BLOCK_CONSTRAINTS) : "constraints/hmg_strip"}]
+set block_sdc $block_constraints/[dict get {func func off func bist bist shift shift} $mode].sdc
+if {![file isfile $block_sdc]} { fail_now "$name: partition constraints $block_sdc missing" }
 foreach input {BLOCK_NETLIST TOP_NETLIST BLOCK_SPEF TOP_SPEF} {
   if {![info exists ::env($input)] || ![file isfile $::env($input)] || [file size $::env($input)] == 0} {
     fail_now "$name: $input [expr {[info exists ::env($input)] ? $::env($input) : {}}] is missing or empty"
@@ -106,11 +128,13 @@ set cells 0
 set unlinked {}
 foreach cell [get_cells -hierarchical *] {
   if {![$cell is_leaf]} continue
+  set master [get_property $cell ref_name]
   if {[$cell liberty_cell] eq "NULL"} {
     lappend unlinked [get_full_name $cell]
-  } elseif {![string match sg13g2_fill_* [get_property $cell ref_name]]} {
+  } elseif {![string match sg13g2_fill_* $master]} {
     incr cells
   }
+  if {[string match RM_IHPSG13_* $master]} { set sram([get_full_name $cell]) 1 }
 }
 if {[llength $unlinked]} { lappend failures "[llength $unlinked] cells without a library cell, first [lindex $unlinked 0]" }
 
@@ -153,6 +177,80 @@ captured {
   set_propagated_clock [all_clocks]
 }
 
+# The partitions' own case analysis goes on every instance. A flat session names only top ports and leaf
+# pins, so a partition port is replaced by the leaf loads of its net inside the instance.
+proc inner_loads {instance boundary} {
+  set loads {}
+  set pins [$boundary connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_load] && [string match $instance/* [get_full_name $other]]} { lappend loads $other }
+  }
+  $pins finish
+  return $loads
+}
+
+set file [open $block_sdc]
+set lines [split [read $file] \n]
+close $file
+set problems {}
+set cases {}
+set number 0
+foreach line $lines {
+  incr number
+  if {[regexp {^\s*(#.*)?$} $line]} continue
+  if {![regexp {^\s*set_case_analysis\s+([01])\s+\[get_(ports|pins)\s+(\S+|\{[^\}]*\})\]\s*$} $line -> value kind patterns]} {
+    lappend problems "$block_sdc:$number cannot be applied per instance: [string trim $line]"
+    continue
+  }
+  foreach instance $instances {
+    set targets {}
+    foreach pattern [lindex $patterns 0] {
+      foreach pin [get_pins -quiet $instance/$pattern] {
+        if {$kind eq "ports" && [$pin is_hierarchical]} {
+          set key [string range [get_full_name $pin] [string length $instance/] end]
+          foreach load [inner_loads $instance $pin] { lappend targets $key $load }
+        } elseif {$kind eq "pins" && [$pin is_leaf]} {
+          lappend targets [lindex [split [get_full_name $pin] /] end] $pin
+        }
+      }
+    }
+    if {![llength $targets]} {
+      lappend problems "$block_sdc:$number case analysis on $kind [lindex $patterns 0] matched no pin in $instance"
+    }
+    lappend cases $number $value $targets
+  }
+}
+
+# a constant from the top that disagrees would time a mode that never runs
+foreach {number value targets} $cases {
+  foreach {key pin} $targets {
+    set driven [sta::pin_sim_logic_value $pin]
+    if {$driven in {0 1} && $driven != $value} {
+      lappend problems "$block_sdc:$number holds [get_full_name $pin] at $value, but the top drives $driven"
+    }
+  }
+}
+
+set held {}
+foreach {number value targets} $cases {
+  if {![llength $targets]} continue
+  set leaf_pins [lmap {key pin} $targets { set pin }]
+  captured { set_case_analysis $value $leaf_pins }
+  foreach {key pin} $targets { dict lappend held $key=$value $pin }
+}
+dict for {key pins} $held {
+  set value [lindex [split $key =] end]
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ne $value} { lappend problems "[get_full_name $pin] not held at $value" }
+  }
+}
+foreach problem $problems { puts "  $problem" }
+if {[llength $problems]} {
+  fail_now "$name: [llength $problems] problems with the partitions' case analysis, first: [lindex $problems 0]"
+}
+set block_case [lsort [lmap {key pins} $held { string cat $key : [llength $pins] }]]
+
 set setup_check [captured { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }]
 if {[string trim $setup_check] ne ""} { lappend failures "check_setup: [lindex [split [string trim $setup_check] \n] 0]" }
 
@@ -169,6 +267,7 @@ sta::set_report_path_digits 3
 set checks {setup hold recovery removal}
 set worst {}
 set total {setup 0.0 hold 0.0 recovery 0.0 removal 0.0}
+set sram_ends {functional 0 bist 0}
 foreach side {max min} {
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set role [$end check_role]
@@ -179,6 +278,13 @@ foreach side {max min} {
       set worst_end($check) $end
     }
     if {$slack < 0} { dict set total $check [expr {[dict get $total $check] + $slack}] }
+
+    # setup checks at the macros, by port
+    set pin [get_full_name [$end pin]]
+    set slash [string last / $pin]
+    if {$check eq "setup" && [info exists sram([string range $pin 0 $slash-1])]} {
+      dict incr sram_ends [expr {[string match A_BIST_* [string range $pin $slash+1 end]] ? "bist" : "functional"}]
+    }
   }
 
   # path ends last only until the next search
@@ -187,7 +293,8 @@ foreach side {max min} {
 }
 
 set paths [open $out/$name.paths w]
-set result [dict create mode $mode corner $corner cells $cells]
+set result [dict create mode $mode corner $corner cells $cells block_case $block_case \
+  sram_ends [join [dict values $sram_ends] /]]
 foreach check $checks {
   if {![dict exists $worst $check]} {
     lappend failures "no $check paths"

@@ -11,9 +11,11 @@ gds = "build/jadraque_hmg/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/hmg_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/hmg_sram_models.sv"]
 
 [[macro]]
 name = "hmg_strip"
@@ -130,8 +132,11 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; scan_en and test_mode are 0 in the application"
 
 # the six TopMetal2 taps of each rail, as flow/pdn_jadraque_hmg.tcl draws them (its report supply_taps.txt)
+# power is averaged over the bench's full-rate window (FIGURE workload_from_ns and workload_to_ns)
 [power]
 mode = "func"
-sources.VDD_AON = [["TopMetal2", 428.68, 1257.56], ["TopMetal2", 1276.44, 1257.56], ["TopMetal2", 2124.20, 1257.56], ["TopMetal2", 2971.96, 1257.56], ["TopMetal2", 3819.72, 1257.56], ["TopMetal2", 4667.48, 1257.56]]
-sources.VDD_MRG = [["TopMetal2", 560.68, 3.75], ["TopMetal2", 1381.56, 3.75], ["TopMetal2", 2202.44, 3.75], ["TopMetal2", 3023.32, 3.75], ["TopMetal2", 3844.20, 3.75], ["TopMetal2", 4665.08, 3.75]]
-sources.VSS = [["TopMetal2", 852.56, 1270.89], ["TopMetal2", 2548.08, 1270.89], ["TopMetal2", 4243.60, 1270.89], ["TopMetal2", 852.56, 30.89], ["TopMetal2", 2548.08, 30.89], ["TopMetal2", 4243.60, 30.89]]
+from_ns = 5817.2
+to_ns = 88493.0
+sources.VDD_AON = [["TopMetal2", 428.81, 1269.56], ["TopMetal2", 1276.84, 1269.56], ["TopMetal2", 2124.86, 1269.56], ["TopMetal2", 2972.88, 1269.56], ["TopMetal2", 3820.91, 1269.56], ["TopMetal2", 4668.93, 1269.56]]
+sources.VDD_MRG = [["TopMetal2", 560.68, 9.75], ["TopMetal2", 1381.56, 9.75], ["TopMetal2", 2202.44, 9.75], ["TopMetal2", 3023.32, 9.75], ["TopMetal2", 3844.20, 9.75], ["TopMetal2", 4665.08, 9.75]]
+sources.VSS = [["TopMetal2", 852.56, 1289.56], ["TopMetal2", 2548.08, 1289.56], ["TopMetal2", 4243.60, 1289.56], ["TopMetal2", 852.56, 49.56], ["TopMetal2", 2548.08, 49.56], ["TopMetal2", 4243.60, 49.56]]

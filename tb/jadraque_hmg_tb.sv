@@ -1042,6 +1042,8 @@ module jadraque_hmg_tb;
     config_t cfg;
     real window_ns;
     real rate;
+    real window_from_ns;
+    real window_to_ns;
     cfg = smooth_config(8);
     begin_stream();
     for (int f = 0; f < 3; f++)
@@ -1051,12 +1053,14 @@ module jadraque_hmg_tb;
     while (lane_received[0] < 64)
       @(posedge clk);
     window_first = clk_cycle;
+    window_from_ns = $realtime;
     window_last = FOREVER;
     wait_sent(frame_end[1] + 3 * COLUMNS, 40000, "workload frames");
     clear_irq();
     command(CMD_FLUSH);
     wait_sent(frame_end[2], 40000, "workload last frame");
     window_last = clk_cycle;
+    window_to_ns = $realtime;
     wait_status(STREAM_MASK, STREAM_STOPPED, 4000, "workload flush");
     close_stream(2, "workload");
     expect_irq(IRQ_FLUSH_DONE, 1'b1, "workload flush");
@@ -1065,6 +1069,9 @@ module jadraque_hmg_tb;
     $display("workload window %0d cycles, %0d heights, %0d cycles with all four lanes",
              window_last - window_first, window_heights, window_full_cycles);
     $display("FIGURE mpix_per_s %0.2f", rate);
+    // the full-rate window, which the power figure is averaged over
+    $display("FIGURE workload_from_ns %0.1f", window_from_ns);
+    $display("FIGURE workload_to_ns %0.1f", window_to_ns);
     if (window_full_cycles < window_last - window_first)
       fail($sformatf("sustained window lost %0d lane cycles", (window_last - window_first) * 4
                      - window_heights));
@@ -1940,6 +1947,65 @@ module jadraque_hmg_tb;
     lane_counts_match("bist");
   endtask
 
+  // SRAM read faults under BIST
+  task automatic bist_run_checked(input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    clear_irq();
+    command(CMD_BIST);
+    wait_status(32'h40, 32'h40, 40, {what, " starts"});
+    wait_status(32'h40, 32'h00, BIST_CYCLES + 100, what);
+    expect_irq(IRQ_BIST_DONE, 1'b1, what);
+    clear_irq();
+    read_reg(REG_BIST_RESULT, data);
+    $display("%s: BIST_RESULT %08h", what, data);
+    for (int strip = 0; strip < STRIPS; strip++)
+      for (int memory = 0; memory < 4; memory++)
+        if (data[8 * strip + 2 * memory +: 2] !== expected[8 * strip + 2 * memory +: 2])
+          fail($sformatf("%s: strip %0d SRAM %0d has code %0d, expected %0d (BIST_RESULT %08h)",
+                         what, strip, memory, data[8 * strip + 2 * memory +: 2],
+                         expected[8 * strip + 2 * memory +: 2], data));
+  endtask
+
+  task automatic bist_with_faults(input hmg_sram_fault_pkg::fault_t armed [$], input string what);
+    logic [31:0] expected;
+    int taken;
+    expected = BIST_ALL_PASS;
+    foreach (armed[i])
+      expected[8 * armed[i].strip + 2 * armed[i].memory +: 2] = 2'd2;
+    taken = hmg_sram_fault_pkg::taken;
+    hmg_sram_fault_pkg::faults = armed;
+    bist_run_checked(expected, what);
+    if (hmg_sram_fault_pkg::taken != taken + armed.size())
+      fail($sformatf("%s: %0d of %0d wrong bits returned by the SRAM models", what,
+                     hmg_sram_fault_pkg::taken - taken, armed.size()));
+    hmg_sram_fault_pkg::faults.delete();
+  endtask
+
+  // Each strip in turn gets one wrong bit, in another SRAM, element and background, and the
+  // last of these is in the final read of the run. Then strip 0 gets one in each SRAM.
+  task automatic test_sram_fault();
+    hmg_sram_fault_pkg::fault_t armed [$];
+
+    armed = '{'{strip: 0, memory: 0, address: 8'h00, bit_index: 63, read_number: 1}};
+    bist_with_faults(armed, "strip 0 even 64-bit, solid up(r0,w1)");
+    armed = '{'{strip: 1, memory: 1, address: 8'h5A, bit_index: 40, read_number: 4}};
+    bist_with_faults(armed, "strip 1 odd 64-bit, solid down(r1,w0)");
+    armed = '{'{strip: 2, memory: 2, address: 8'hC3, bit_index: 47, read_number: 8}};
+    bist_with_faults(armed, "strip 2 even 48-bit, checkerboard down(r0,w1)");
+    armed = '{'{strip: 3, memory: 3, address: 8'hFF, bit_index: 0, read_number: 10}};
+    bist_with_faults(armed, "strip 3 odd 48-bit, checkerboard any(r0)");
+
+    armed = '{'{strip: 0, memory: 0, address: 8'h81, bit_index: 0, read_number: 7},
+              '{strip: 0, memory: 1, address: 8'h3C, bit_index: 31, read_number: 3},
+              '{strip: 0, memory: 2, address: 8'hFE, bit_index: 12, read_number: 9},
+              '{strip: 0, memory: 3, address: 8'h01, bit_index: 46, read_number: 5}};
+    bist_with_faults(armed, "strip 0, all four SRAMs");
+
+    // the flags clear at the next start
+    armed.delete();
+    bist_with_faults(armed, "BIST after the faults");
+  endtask
+
   // A write driven here rather than through the master, with its own order of handshakes.
   // The data bus carries the inverted value until WVALID rises, so a register written before
   // its data arrives reads back wrong.
@@ -2362,6 +2428,14 @@ module jadraque_hmg_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "sram_fault") begin
+      test_sram_fault();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     if (test_name == "registers") begin
       test_registers();
       test_done = 1'b1;
@@ -2401,7 +2475,8 @@ module jadraque_hmg_tb;
       clear_irq();
 
     bench_ready = 1'b1;
-    if (!(test_name inside {"workload", "gaps", "skew", "edges", "resets", "config", "flush", "power", "bist", "registers"}))
+    if (!(test_name inside {"workload", "gaps", "skew", "edges", "resets", "config", "flush",
+                            "power", "bist", "sram_fault", "registers"}))
       fail($sformatf("unknown test %s", test_name));
     else
       wait (test_done);
@@ -2409,6 +2484,9 @@ module jadraque_hmg_tb;
     for (int k = 0; k < STRIPS; k++)
       if (expect_queue[k].size() != 0)
         fail($sformatf("lane %0d still owes %0d heights at the end", k, expect_queue[k].size()));
+    if (hmg_sram_fault_pkg::idle_port_enables != 0)
+      fail($sformatf("%0d SRAM clock edges with the idle port enabled, first %s",
+                     hmg_sram_fault_pkg::idle_port_enables, hmg_sram_fault_pkg::first_idle_port_enable));
     if (errors == 0) begin
       $display("test %s passed at %0.1f ns", test_name, $realtime);
       $display("BENCH PASS");

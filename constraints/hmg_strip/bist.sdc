@@ -4,3 +4,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # the march engine owns the row store through the bist port
 set_case_analysis 1 [get_pins */A_BIST_EN]
+# the pipeline leaves the functional port idle while the march engine owns it
+set_case_analysis 0 [get_pins */A_MEN]

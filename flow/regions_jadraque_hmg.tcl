@@ -1,0 +1,73 @@
+# unit regions by data flow (Specification, Floorplan): the west region, and the bands north and south of each
+# strip, whose segments meet in the middle of the channels. The alignment controller takes the centre of the
+# north band. Each entry is a name, a box in database units and the unit instances that it holds.
+proc unit_regions {} {
+  global partitions halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set gap [dbu $halo]
+  set strips {}
+  foreach name $partitions { lappend strips [[$block findInst $name] getBBox] }
+  set first [lindex $strips 0]
+  set last [lindex $strips end]
+  set centre_west [expr {[[lindex $strips 1] xMax] - [dbu $::align_half_width]}]
+  set centre_east [expr {[[lindex $strips 2] xMin] + [dbu $::align_half_width]}]
+
+  set regions {}
+  lappend regions [list west [list [$core xMin] [$core yMin] [expr {[$first xMin] - $gap}] [$core yMax]] \
+    {u_regfile u_shadow u_command u_power u_bist_seq u_reset_sync u_power_good_sync u_off_request_sync}]
+  lappend regions [list align [list $centre_west [expr {[$first yMax] + $gap}] $centre_east [$core yMax]] {u_align}]
+
+  set index 0
+  foreach box $strips {
+    set west [expr {$index == 0 ? [$box xMin] : ([$box xMin] + [[lindex $strips [expr {$index - 1}]] xMax]) / 2}]
+    set east [expr {$box eq $last ? [$box xMax] : ([$box xMax] + [[lindex $strips [expr {$index + 1}]] xMin]) / 2}]
+    set north_west [expr {$index == 2 ? $centre_east : $west}]
+    set north_east [expr {$index == 1 ? $centre_west : $east}]
+    lappend regions [list north$index [list $north_west [expr {[$box yMax] + $gap}] $north_east [$core yMax]] \
+      [list u_tap_fifo$index u_clamp_bist$index]]
+    lappend regions [list south$index [list $west [$core yMin] $east [expr {[$box yMin] - $gap}]] \
+      [list u_out_fifo$index u_clamp_hgt$index u_clamp_scan$index]]
+    incr index
+  }
+  return $regions
+}
+
+# cells of one unit, by the instance name that synthesis gives every gate of the unit
+proc unit_cells {unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $unit.* [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Regions are fences, so they only hold global placement. Scan replaces the flops, so they are made after it.
+proc hold_units {} {
+  set block [ord::get_db_block]
+  foreach region [unit_regions] {
+    lassign $region name box units
+    set fence [odb::dbRegion_create $block $name]
+    $fence setRegionType EXCLUSIVE
+    odb::dbBox_create $fence {*}$box
+    set group [odb::dbGroup_create $fence $name]
+    set area 0
+    foreach unit $units {
+      set cells [unit_cells $unit]
+      if {![llength $cells]} { fail "region $name: no cell of $unit" }
+      foreach inst $cells {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    puts [format "region %-7s %8.0f um2 of cells in %8.0f um2" $name $area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]]
+  }
+}
+
+proc release_units {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+  foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
