@@ -290,7 +290,7 @@ runs/%_final.png: $(BUILD)/%/6_final.odb scripts/layout_boxes.tcl scripts/layout
 
 # the top's cells coloured by unit: tap FIFOs blue, alignment yellow, output FIFOs and clamps green,
 # register file and shadow red, power controller purple, BIST orange, clock buffers black
-runs/jadraque_hmg_units.png: $(BUILD)/jadraque_hmg/6_place.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+runs/jadraque_hmg_units.png: $(BUILD)/jadraque_hmg/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
 	env ODB=$< UNITS=1 BOXES=$(BUILD)/jadraque_hmg/reports/units.boxes $(OPENROAD) scripts/layout_boxes.tcl > $(BUILD)/jadraque_hmg/logs/picture_units.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/jadraque_hmg/reports/units.boxes $@ 1000 $(PICTURE_HIDE_jadraque_hmg) fill
 

@@ -78,6 +78,39 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "clock fanout: $split nets split"
+
+# A register hung straight on a net that also feeds clock buffers sees that net's whole wire: a partition
+# register 300 um from its driver got a 168 ps edge at the typical corner (limit 150 ps). Each such register
+# gets a buffer of its own beside it.
+set lone {}
+foreach net [$block getNets] {
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && ![string match clkload* [$inst getName]]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  if {$driver ne "" && [string match clk* [$driver getName]] && $buffers} {
+    foreach iterm $registers { lappend lone $net $driver $iterm }
+  }
+}
+foreach {net driver iterm} $lone {
+  lassign [$iterm getAvgXY] found x y
+  set pin [string map {\\\[ ? \\\] ? \[ ? \] ?} [[$iterm getInst] getName]/CLK]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] -load_pins [list $pin] \
+    -location [list [um $x] [um $y]] -buffer_name [$driver getName]_lone -net_name [$net getName]_lone
+}
+puts "clock: [expr {[llength $lone] / 3}] registers on buffer nets given a buffer each"
 detailed_placement
 
 # port budgets from the built tree

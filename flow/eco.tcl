@@ -66,13 +66,18 @@ if {$clock_trunk} {
 # The resizer sees no routed wire here: ahead of hold repair it put a 1x buffer beside the driver of a 430 um
 # net into an SRAM input (0.82 ns at the sign-off's slow corner), after it on placement's estimate it put 12
 # buffers on 16 nets that extraction had found clean, and on the database's global routes it stopped where a
-# net's guides missed a pin (RSZ-0074). Every net is then routed globally again.
+# net's guides missed a pin (RSZ-0074). Every net is then routed globally again. Setup repair only sizes
+# cells, since its buffer moves crashed the tool in the global router (signal 11 in getPinGridPositions),
+# and without an incremental global route so did sizing (signal 11 in addDirtyNet).
+global_route -start_incremental
 hold_scan_off
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  {*}$setup_repair_options
 free_scan
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

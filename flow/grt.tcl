@@ -17,7 +17,11 @@ if {[llength $blocks]} {
     set inst [odb::dbInst_create $block $diode_master block_diode_[incr diodes]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # a partition output's net is kept from repair, and the diode is the one cell that may join it
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
   }
   foreach name $partitions {
     foreach iterm [[$block findInst $name] getITerms] {

@@ -5,7 +5,9 @@ set antenna_diode sg13g2_antennanp
 # iteration on the partition, and diodes alone cleared 70 nets in 4 s
 set antenna_repair 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# hold repair on the extracted routing keeps 50 ps for the difference from sign-off's own extraction
-set eco_hold_margin 0.05
+# Repair on the flow's extraction keeps margins for the difference from the sign-off's, which read the
+# partition 0.16 ns worse in setup (rst_n into a clock gate) and 16 ps worse in hold.
+set eco_setup_margin 0.35
+set eco_hold_margin 0.08
 # from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
 set max_wire_length 500

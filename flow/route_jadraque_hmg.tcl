@@ -5,8 +5,9 @@ set antenna_diode sg13g2_antennanp
 # iteration on the partition, and diodes alone cleared 70 nets in 4 s
 set antenna_repair 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# hold repair on the extracted routing keeps 50 ps for the difference from sign-off's own extraction
-set eco_hold_margin 0.05
+# repair on the flow's extraction keeps the partition's margins for the difference from the sign-off's
+set eco_setup_margin 0.35
+set eco_hold_margin 0.08
 # The ECO redraws only the nets that its repair touches: redrawing every net stalled the router for over
 # half an hour at 88 violations.
 set eco_reroute touched
