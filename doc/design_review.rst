@@ -130,7 +130,8 @@ that covers the finding.
      - The interface states the clock arrival of the port registers at
        each corner, which the neighbours must match within the stated
        window.
-     - clock tree reports (not built yet)
+     - the integration notes' arrival table (*Links*), from the flat clock
+       check of the routed top
    * - S5
      - After a core reset the strips ran on reset coefficients while the
        registers showed the applied configuration and no apply was
@@ -139,3 +140,64 @@ that covers the finding.
      - A core reset clears ``CFG_LOADED``, and ``START`` is refused until
        a configuration has been applied again.
      - ``resets``
+
+Power grid
+----------
+
+The grid of the top and the partition was redrawn during closure from the
+resistance budget in the specification (*Power grid*). A reviewer who had no
+part in the change recomputed the budget and read the grid scripts against
+it. Findings G1 to G5 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - VDD_MRG at the top sums to 10.8 mV with each partition's current
+       drawn at its middle and 16.3 mV at its north end, against 9.6 mV.
+       The budget had left out the drops through the south band and the
+       TopVia2 cuts.
+     - high
+     - The climb up the partition's straps is now counted in the
+       partition's own sign-off (G2), which leaves the top the rail and the
+       drops. Wider straps were not taken: at 16 um the drops into the band
+       leave no room between them for the top's straps.
+     - both sign-off runs' IR checks and ``make ir-total``
+   * - G2
+     - Neither sign-off measured the climb: the partition was fed over its
+       whole straps, and the top sinks each partition's current at the foot
+       of its straps.
+     - high
+     - The partition's sign-off feeds VDD at the south ends of its straps
+       and VSS at both ends, as the top does.
+     - partition sign-off, IR check (run 15: VDD 0.68%)
+   * - G3
+     - Power was averaged over the whole bench run, whose full-rate part is
+       only 89% of it, so 2% at 1.25 times the full-rate power allowed
+       17.06 mV across both levels, not 19.2 mV.
+     - high
+     - Both sign-offs average power over the bench's full-rate window
+       (``power.from_ns``, ``power.to_ns`` from the bench's figures).
+     - ``make ir-total``
+   * - G4
+     - The east margin held a VSS strap and no VDD_AON strap, so the south
+       band's east 1,230 um was fed from one channel.
+     - high
+     - The TopMetal1 straps carry VDD_AON and VSS only and start with
+       VDD_AON, which puts VDD_AON in the east margin.
+     - top sign-off, IR check of VDD_AON
+   * - G5
+     - The top's 10 um straps at 77.58 um meet the partitions' 8 um drops
+       at 75.6 um, so in the bands some straps are cut, and the VSS drops
+       get no via to the Metal1 rails (PDN-0110).
+     - medium
+     - None taken. By estimate the Metal1 rails between the remaining
+       straps drop about 0.5 mV, and the band's TopMetal2 straps are whole.
+     - top sign-off, IR maps of VSS and VDD_AON
+

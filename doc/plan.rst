@@ -480,6 +480,13 @@ are fences, which repair and clock buffers could not enter, so they are
 removed after global placement and the floorplan check holds each unit to
 its region from then on.
 
+A tap FIFO holds about 75,000 um2 of cells, more than half of its band
+segment, and the band also carries the configuration buses (172 bits to
+every strip), the tap data and the clock trunk. Placement therefore spreads
+cells to at most 60% of any area: at 65% the bands filled so far that global
+routing found 81,465 overflows once the clock tree and the tie cells were
+in.
+
 Power grid
 ----------
 

@@ -53,7 +53,8 @@ set chains {{8 clk} {9 clk} {10 clk} {11 aclk}}
 set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_reset.stage\[0\]_reg}
 
 # placement
-set place_density 0.65
+# At 0.65 the bands filled so far that global routing after the clock tree found 81,465 overflows; at 0.60, 789.
+set place_density 0.60
 set unit_regions flow/regions_jadraque_hmg.tcl
 # Wire length alone, with each unit held to its region. Routability mode gave up with 77% of tiles over
 # (GPL-0089) in the thin bands, and timing-driven mode stops in its buffering (RSZ-2008) on a net that

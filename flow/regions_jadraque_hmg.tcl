@@ -1,6 +1,6 @@
 # unit regions by data flow (Specification, Floorplan): the west region, and the bands north and south of each
 # strip, whose segments meet in the middle of the channels. The alignment controller takes the centre of the
-# north band. Each entry is a name, a box in database units and the unit instances that it holds.
+# north band. Each entry is a name, its boxes in database units and the unit instances that it holds.
 proc unit_regions {} {
   global partitions halo
   set block [ord::get_db_block]
@@ -14,9 +14,9 @@ proc unit_regions {} {
   set centre_east [expr {[[lindex $strips 2] xMin] + [dbu $::align_half_width]}]
 
   set regions {}
-  lappend regions [list west [list [$core xMin] [$core yMin] [expr {[$first xMin] - $gap}] [$core yMax]] \
+  lappend regions [list west [list [list [$core xMin] [$core yMin] [expr {[$first xMin] - $gap}] [$core yMax]]] \
     {u_regfile u_shadow u_command u_power u_bist_seq u_reset_sync u_power_good_sync u_off_request_sync}]
-  lappend regions [list align [list $centre_west [expr {[$first yMax] + $gap}] $centre_east [$core yMax]] {u_align}]
+  lappend regions [list align [list [list $centre_west [expr {[$first yMax] + $gap}] $centre_east [$core yMax]]] {u_align}]
 
   set index 0
   foreach box $strips {
@@ -24,9 +24,9 @@ proc unit_regions {} {
     set east [expr {$box eq $last ? [$box xMax] : ([$box xMax] + [[lindex $strips [expr {$index + 1}]] xMin]) / 2}]
     set north_west [expr {$index == 2 ? $centre_east : $west}]
     set north_east [expr {$index == 1 ? $centre_west : $east}]
-    lappend regions [list north$index [list $north_west [expr {[$box yMax] + $gap}] $north_east [$core yMax]] \
+    lappend regions [list north$index [list [list $north_west [expr {[$box yMax] + $gap}] $north_east [$core yMax]]] \
       [list u_tap_fifo$index u_clamp_bist$index]]
-    lappend regions [list south$index [list $west [$core yMin] $east [expr {[$box yMin] - $gap}]] \
+    lappend regions [list south$index [list [list $west [$core yMin] $east [expr {[$box yMin] - $gap}]]] \
       [list u_out_fifo$index u_clamp_hgt$index u_clamp_scan$index]]
     incr index
   }
@@ -46,10 +46,15 @@ proc unit_cells {unit} {
 proc hold_units {} {
   set block [ord::get_db_block]
   foreach region [unit_regions] {
-    lassign $region name box units
+    lassign $region name boxes units
     set fence [odb::dbRegion_create $block $name]
     $fence setRegionType EXCLUSIVE
-    odb::dbBox_create $fence {*}$box
+    set room 0.0
+    foreach box $boxes {
+      odb::dbBox_create $fence {*}$box
+      lassign $box x0 y0 x1 y1
+      set room [expr {$room + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+    }
     set group [odb::dbGroup_create $fence $name]
     set area 0
     foreach unit $units {
@@ -61,8 +66,7 @@ proc hold_units {} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
       }
     }
-    lassign $box x0 y0 x1 y1
-    puts [format "region %-7s %8.0f um2 of cells in %8.0f um2" $name $area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]]
+    puts [format "region %-7s %8.0f um2 of cells in %8.0f um2" $name $area $room]
   }
 }
 

@@ -13,3 +13,6 @@ set eco_hold_margin 0.08
 set eco_reroute touched
 # from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
 set max_wire_length 500
+# Routing on the top derates Metal3 and Metal5 by 10% where placement estimated 15%: at 15%, 89 overflows
+# stayed over the tap FIFOs after 30 iterations, each one or two tracks over a gcell's 25.
+set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.15 Metal5 0.10}

@@ -20,12 +20,25 @@ proc plan_scan_enable {} {
   global scan_enable partitions
   set block [ord::get_db_block]
 
-  # the port buffer's output net holds every load
+  # Buffers that placement kept on the enable go first, so that the port buffer's net holds every load.
   set root ""
   foreach iterm [[[$block findBTerm $scan_enable] getNet] getITerms] {
     if {[$iterm isInputSignal]} { set root [$iterm getInst] }
   }
   if {$root eq ""} { fail "scan enable: no port buffer" }
+  set kept {}
+  set nets [list [[$root findITerm X] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $kept]} { remove_buffers {*}$kept }
   set net [[$root findITerm X] getNet]
 
   set regions [unit_regions]
@@ -39,9 +52,12 @@ proc plan_scan_enable {} {
     lassign [$inst getLocation] x y
     set home ""
     foreach region $regions {
-      lassign $region name box
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set home $name; break }
+      lassign $region name boxes
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set home $name }
+      }
+      if {$home ne ""} break
     }
     if {$home eq ""} { lappend others $pin } else { dict lappend members $home $pin }
   }

@@ -238,16 +238,20 @@ if {[info exists unit_regions]} {
   source $unit_regions
   set slack [dbu 20.0]
   foreach region [unit_regions] {
-    lassign $region name box units
-    lassign $box x0 y0 x1 y1
+    lassign $region name boxes units
     foreach unit $units {
       set cells [unit_cells $unit]
       set outside {}
       foreach inst $cells {
         set place [$inst getBBox]
-        if {[$place xMin] < $x0 - $slack || [$place xMax] > $x1 + $slack || [$place yMin] < $y0 - $slack || [$place yMax] > $y1 + $slack} {
-          lappend outside [$inst getName]
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$place xMin] >= $x0 - $slack && [$place xMax] <= $x1 + $slack && [$place yMin] >= $y0 - $slack && [$place yMax] <= $y1 + $slack} {
+            set inside 1
+          }
         }
+        if {!$inside} { lappend outside [$inst getName] }
       }
       judge "region $name $unit" [expr {[llength $cells] && ![llength $outside]}] "[llength $cells] cells, [llength $outside] outside: [lrange $outside 0 2]"
     }

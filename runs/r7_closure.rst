@@ -1,0 +1,161 @@
+Closure of the partition, and the top's placement and grid
+==========================================================
+
+Runs 15 to 17. Figures from the flow are its own extraction (slow corner
+for setup, fast for hold); figures from the sign-off are its own
+extraction.
+
+Partition to SIGNOFF PASS (run 15)
+----------------------------------
+
+Run 12 left the partition OPEN on one check: 13 SRAM inputs over their
+Liberty slew limit of 0.595 ns at the slow corner, the worst ``A_DIN[62]``
+of the odd 64-bit SRAM at 0.910 ns. Its driver was ``wire8349``, a
+``sg13g2_buf_1`` that the ECO's ``repair_design`` had put beside the driver
+of the 430 um net. The ECO repairs without parasitics of the routed wires,
+and the same buffer came back in each rebuild of this run until that repair
+was taken out of the ECO:
+
+.. code-block:: text
+
+   before electrical violations 1          (a clock leaf with nine loads, see below)
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0038] Inserted 5 buffers in 7 nets.
+   u_row_store.u_sram64_odd.u_macro/A_DIN[62]    0.60    0.82   -0.22 (VIOLATED)
+
+The electrical repair now happens at global routing alone, on the global
+route's parasitics, with 30% slew margin (sign-off's slow extraction gave
+edges up to 24% slower than the estimate) and a wire bound of 500 um,
+derived in the specification (*Wire length*). The extraction after routing
+then found no electrical miss, and the ECO repairs only setup and hold.
+
+Three faults of the ECO came up on the way and are mended in
+``flow/eco.tcl``:
+
+* with an incremental global route open, ``repair_design`` stopped at a net
+  whose guides missed a pin (RSZ-0074), with fresh or cleared guides too;
+* without one, setup repair crashed the tool in the global router (signal
+  11, ``getPinGridPositions`` from a buffer removal, ``addDirtyNet`` from a
+  resize);
+* so setup repair runs inside an incremental global route and only sizes
+  cells, hold repair inserts buffers, and every net is then routed globally
+  again.
+
+Two more misses appeared and were fixed at the clock tree stage: a clock
+leaf of eight sinks took an antenna diode as its ninth load (leaves now take
+seven), and a register hung on a mid-tree net 300 um from its driver had a
+168 ps clock edge at the typical corner against 150 ps (18 such registers
+now get a buffer each). The abstract now blocks the whole die on every
+layer: the routed partition's occupied box had reached 0.145 um past the
+core on every layer, from a via on the Metal2 track at the core's east edge
+(x = 1,196.64 um), so the placed and final abstracts differed.
+
+The sign-off measured a thinner margin than the flow. The first rebuild
+ended at +0.190 ns setup and +0.028 ns hold in the flow, and the sign-off
+read +0.029 ns and +0.012 ns (``rst_n`` into the row store's clock gate).
+The ECO now keeps 0.35 ns of setup and 80 ps of hold margin.
+
+.. code-block:: text
+
+   before setup 0.097 ns
+   before hold -0.135 ns
+   before electrical violations 0
+   [INFO RSZ-0051] Resized 12 instances: 12 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   eco: antenna round 1, 4 nets over
+   eco: antenna round 2, 0 nets over
+   after setup 0.334 ns
+   after hold 0.055 ns
+   after electrical violations 0
+
+The grid changed with the top's (see below): the partition's TopMetal1
+straps are 8 um wide, and its sign-off now feeds VDD only at the south ends
+of its straps and VSS at both ends, as the top does, so the drop up the
+straps is counted in the partition. Power is averaged over the bench's
+full-rate window (5,817.2 to 88,493.0 ns), no longer over the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition sign-off
+     - Run 12 (OPEN)
+     - Run 15 (PASS)
+   * - Setup, slow
+     - +0.190 ns
+     - +0.348 ns
+   * - Hold
+     - +0.029 ns
+     - +0.038 ns
+   * - Worst slew, slow
+     - 0.910 ns at an SRAM input (limit 0.595)
+     - 0.947 ns at a gate (limit 1), SRAM inputs within their limit
+   * - IR drop
+     - 0.21% (fed over whole straps)
+     - VDD 0.68%, VSS 0.36% (fed at the straps' ends)
+   * - Power
+     - 75.0 mW (whole run)
+     - 78.4 mW (full-rate window)
+   * - Checks
+     - 27 pass, electrical pending
+     - 29 pass
+
+``signoff run signoff/hmg_strip.toml --record`` gave SIGNOFF PASS at commit
+5c9a1f3 (flow of that commit, ``6_final.def`` md5 7747569...).
+
+Top: placement by data flow (runs 16 and 17)
+--------------------------------------------
+
+The register file's read path of run 14 (-0.902 ns at the sign-off's slow
+corner, ``s_axi_araddr[3]`` to ``u_regfile.s_axi_rdata[4]_reg``) took 7.95
+ns of logic behind the 6.4 ns input budget: a 1x input buffer drove 129 fF
+(0.654 ns), a chain of ``place`` buffers followed, and the decode and read
+mux ended in an ``o21ai_1`` with a 0.94 ns edge. The register file's cells
+lay between x = 4.8 and 2,067.8 um and y = 695.5 and 1,289.0 um, so the
+path crossed half the die. The tap FIFOs were as scattered
+(``u_tap_fifo2`` from x = 1,364.6 to 3,974.4 um), which gave the flat setup
+miss of ``tap2_valid`` into a ring clock gate.
+
+The fix is placement, not an RTL change: the read decode is short once its
+cells sit together at the AXI pins, so the register file keeps its one-cycle
+read. Synthesis now keeps each unit's instance name on its gates (units
+mapped one by one, then flattened, 14,368 cells against 13,921), and global
+placement holds each unit to its region by fences found by name. The
+fences go after global placement, since repair and clock buffers cannot
+enter them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement (top, wire length, global routing after the clock tree)
+     - Density
+     - Overflow
+   * - every unit fenced, tap FIFOs in their band segments
+     - 0.65
+     - 81,465 (30 iterations)
+   * - as above, the tap FIFOs also in the upper 600 um of the channels
+     - 0.65
+     - 38,002 already after global placement
+   * - tap FIFOs not fenced
+     - 0.65
+     - 75,751 (30 iterations)
+   * - no fences, timing-driven as in run 14
+     - 0.60
+     - 161 (10 iterations)
+   * - no fences, wire length
+     - 0.60
+     - 257 (10 iterations)
+   * - tap FIFOs not fenced
+     - 0.60
+     - 1,049 (10 iterations)
+   * - every unit fenced
+     - 0.60
+     - 789 (10 iterations)
+
+The density of 0.65 had been raised for the fences and was the cause: the
+bands' cells, ties and clock buffers left the configuration buses (172 bits
+to every strip), which cross every channel in the north band, no tracks,
+and the router went through the partitions. Timing-driven placement
+stopped in its buffering with fences in place (RSZ-2008 on the synchronised
+reset, whose net leaves its region), so the top places by wire length. The
+flow takes every unit fenced at 0.60. The trials ran on scratch copies of
+the top's power grid database with the flow's scripts.
