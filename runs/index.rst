@@ -172,11 +172,42 @@ deck on the GDS.
      - 0
      - 0
      - 540,090
+   * - 15
+     - 5c9a1f3
+     - hmg_strip
+     - routed, GDS, whole sign-off PASS
+     - +0.348
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 422,320
+   * - 16
+     - 27bc443 to 8d021f2
+     - jadraque_hmg
+     - placement trials on the new grid, global route after the clock tree
+     - 
+     - 
+     - 
+     - 81,465 to 89
+     - not run
+     - 
+   * - 17
+     - 8d021f2 and later
+     - jadraque_hmg
+     - every unit fenced at 0.60 density, global route 0 overflow
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
 partition* (run 6), *Top clock tree and the BIST result path* (runs 8
-to 10), *First routed top* (run 11) and *Partition ECO with antenna
-rounds, and the final top* (runs 12 to 14). Sign-off figures of runs 8, 9
-and 12 are the whole ``signoff run`` on the routed partition, with the
+to 10), *First routed top* (run 11), *Partition ECO with antenna
+rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
+the top's placement and grid* (runs 15 to 17). Sign-off figures of runs 8, 9,
+12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

@@ -159,3 +159,81 @@ stopped in its buffering with fences in place (RSZ-2008 on the synchronised
 reset, whose net leaves its region), so the top places by wire length. The
 flow takes every unit fenced at 0.60. The trials ran on scratch copies of
 the top's power grid database with the flow's scripts.
+
+Top: other changes of the closure
+---------------------------------
+
+* Scan enable: a root buffer in each region at the middle of its scan
+  flops and clock gates, and a trunk along each band with one repeater
+  above or below every partition, which also drives the partition's
+  ``scan_en`` pin (``flow/scan_tree_jadraque_hmg.tcl``, 10 region roots).
+* Partition outputs: their nets are kept from repair, so each runs straight
+  to its clamp. The first clamp check on run 14 found 19 of 104 outputs
+  reaching their clamp through 61 always-on buffers, whose inputs would
+  float with VDD_MRG off. A pin swap on a clamp would move the kept net
+  (ODB-0373), so setup repair on the top swaps no pins; the block diodes
+  and antenna repair are the only cells that join those nets.
+* Clock: the branches aim at the middle of the partitions' own spread with
+  no estimate offsets, and the ECO measures them again on the extracted
+  tree and adds stages to early ones. Clock nets over the fanout limit are
+  split (16 at the west branch's root in run 14; 10 nets split in run 17).
+* Global routing's first pass on the top now ends with 0 overflow (Metal3
+  and Metal5 derated 10% instead of 15%). Antenna repair there runs one
+  iteration: the second stopped the router (GRT-0232).
+* Grid: see *Power grid* in the specification and the design review's G1 to
+  G5. The VDD_AON TopMetal1 straps are 10 um in every channel, the west
+  region and the east margin, where run 14 had 2.2 um straps in the west
+  region only and at most one in a channel.
+
+New checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Seen to fail on
+   * - ``make ir-total``
+     - both levels' drop added per rail, scaled to 1.25 times the full-rate
+       power, against 2%
+     - a raised partition drop, a missing power figure, an unparsed line
+   * - ``make clamp-check``
+     - each partition output to one clamp enabled from the isolation
+       register; no top cell or wire inside a partition; netlist against
+       the UPF's isolation list
+     - a bypassed clamp, a clamp enabled from another register, a clamp
+       moved into a partition, a bit left out of the UPF; run 14's top
+       itself (19 buffered outputs, 95 top nets in the partition margins)
+   * - ``make handoff``
+     - each level's set complete and from one final database
+     - a missing SPEF, a BIST log older than the netlist
+   * - ``make antenna-strict``
+     - the kit's antenna deck with diode protection counted only for a
+       real diode, ratio up to 220
+     - run 14's top GDS: 757 markers, 637 over 220 (131 on TopMetal2,
+       worst 675.6 on Metal2 at 145.3, 805.8 um)
+   * - floorplan check, regions
+     - every cell of a unit within 20 um of its region
+     - a register file gate moved to the north band
+   * - bench, idle SRAM port
+     - the SRAM model flags any clock edge with the idle port enabled, the
+       assumption of the modes' case analysis
+     - an RTL copy whose march engine holds ``A_BIST_MEN`` high: every test
+       fails, 271,856 such edges in ``test=config``
+
+The flat timing now applies the partitions' own case analysis per instance
+in every mode. On run 14's netlists, with only ``A_BIST_EN`` held, func and
+bist gave the same figures (setup -0.420 ns slow, hold +0.043 ns fast) and
+timed both SRAM ports (1,072 checks each), because the SRAM views time both
+ports whatever ``A_BIST_EN`` holds. On a scratch copy of the constraints
+that also held the idle port's memory enable, func timed 1,072 functional
+port checks and no BIST port check, and bist the reverse, with slow setup
+unchanged. The constraints now hold it; the flat run on the closure's
+routed netlists has not been made.
+
+``+test=sram_fault`` makes the bench's SRAM model invert one bit of one
+BIST read in a chosen strip, SRAM, address and March element, and expects
+BIST to report code 2 for exactly that strip and SRAM. The compare mutant
+of ``hmg_march`` is now caught at the top (28 of 30, 18 of 20 in control),
+and three more in the partition (26 of 30, 19 of 20).
