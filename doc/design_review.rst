@@ -130,8 +130,8 @@ that covers the finding.
      - The interface states the clock arrival of the port registers at
        each corner, which the neighbours must match within the stated
        window.
-     - the integration notes' arrival table (*Links*), from the flat clock
-       check of the routed top
+     - the integration notes' arrival table (*Links*), from the top's
+       sign-off of run 14
    * - S5
      - After a core reset the strips ran on reset coefficients while the
        registers showed the applied configuration and no apply was
@@ -145,9 +145,9 @@ Power grid
 ----------
 
 The grid of the top and the partition was redrawn during closure from the
-resistance budget in the specification (*Power grid*). A reviewer who had no
-part in the change recomputed the budget and read the grid scripts against
-it. Findings G1 to G5 below.
+resistance budget in the specification (*Power grid*). Recomputing the
+budget and reading the grid scripts against it, apart from the change's
+design, gave the findings G1 to G5.
 
 .. list-table::
    :header-rows: 1

@@ -429,10 +429,10 @@ stage. The partitions' scan ports exist in the RTL. In the partition
 Floorplan
 ---------
 
-The die is a rectangle of about 4:1. From west to east it holds a west
-region with the register file, power controller and BIST sequencer; the
-four partitions in a row, separated by plain channels of at most 40 um;
-and a 20 um margin. A north band above the partitions holds the tap FIFOs
+The die is a rectangle of about 4:1. The west region at its west end holds
+the register file, power controller and BIST sequencer. East of it the four
+partitions stand in a row, separated by plain channels of at most 40 um,
+and a 20 um margin closes the die. A north band above the partitions holds the tap FIFOs
 and the alignment controller, and a south band below them holds the clamps
 and output FIFOs.
 
@@ -472,8 +472,8 @@ Each unit of the top is held to its region during global placement: the
 register file, configuration shadow, command unit, power controller and
 BIST sequencer in the west region, each tap FIFO with its BIST clamps in
 the north band above its strip, each output FIFO with its height and scan
-clamps in the south band below it, and the alignment controller in the
-middle 160 um of the north band. The band segments of neighbouring strips
+clamps in the south band below it, and the alignment controller over the
+centre channel and 80 um to each side of it in the north band. The band segments of neighbouring strips
 meet in the middle of the channel. Synthesis keeps each unit's instance
 name on its gates, so the regions find their cells by name. The regions
 are fences, which repair and clock buffers could not enter, so they are
@@ -491,9 +491,10 @@ Power grid
 ----------
 
 The grid is sized from a resistance budget at the workload's power. Each
-level may drop 0.8% of 1.2 V, which is 9.6 mV. The workload draws 62.5 mA
-from VDD_MRG in each partition (250 mA in all), 27.6 mA from VDD_AON in the
-top and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
+level may drop 0.8% of 1.2 V, which is 9.6 mV. The workload draws 65.3 mA
+from VDD_MRG in each partition (78.4 mW over the bench's full-rate window,
+run 15, 261 mA in all), 27.6 mA from VDD_AON in the top (run 14, over the
+whole run) and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
 0.0145 ohm per square.
 
 .. list-table::
@@ -505,12 +506,12 @@ top and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
      - Drop (mV)
    * - VDD_MRG taps along the south rail
      - TopMetal2, 17.5 um wide, taps 820 um apart
-     - 42 mA a tap
-     - 2.7
+     - 44 mA a tap
+     - 2.8
    * - VDD_MRG up the partition's VDD straps to its middle
      - 16 TopMetal1 straps of 8 um
-     - 62.5 mA
-     - 5.5
+     - 65.3 mA
+     - 5.8
    * - VDD_AON from the north band to the south band
      - TopMetal1 straps of 10 um, 20 um in the west region and 10 um in
        each channel and the east margin
@@ -519,8 +520,8 @@ top and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
    * - VDD_AON and VSS along a band
      - TopMetal2 straps of 12 um at a 40 um pitch, two or three of each
        net a band
-     - up to 46 mA a VSS tap
-     - 3.9
+     - up to 48 mA a VSS tap
+     - 4.1
 
 The partition's straps are 8 um wide, because the top feeds VDD_MRG from the
 south edge alone and the whole partition's current climbs them. Their via
@@ -529,11 +530,11 @@ beside them. The top's TopMetal1 straps stand 77.58 um apart, one sixteenth
 of the partition pitch, so that a VDD_AON and a VSS strap of 10 um stand in
 the middle of every channel and leave about 7 um of TopMetal1 and every
 lower layer to the channel's signals and clock branches. The south rail
-lies in the die margin and the band's first strap 5 um above it. The rail
-and the partition's climb add to 8.2 mV on VDD_MRG, the largest of the
-three rails, and the figures above take a partition's current as drawn
-through its middle, which overstates the drop measured on the last routed
-top by about two times.
+starts in the die margin and its first band strap stands 5 um above it. The
+partition's climb is counted in its own sign-off (design review, G1 and
+G2), so the top's share of VDD_MRG is the rail and the drops through the
+south band and the TopVia2 cuts. Run 15's partition sign-off measured
+8.2 mV (0.68%) on VDD, more than the 5.8 mV estimated here for the climb.
 
 Budgets
 -------
@@ -593,11 +594,13 @@ share of one 7.142 ns period.
 Wire length
 -----------
 
-Global routing's repair bounds every wire to 500 um. A wire of length L
+Global routing's repair bounds every wire of the partition to 500 um. A wire of length L
 driven by a 1x buffer, the weakest that repair places, has a far-end edge of
 about 6.3 ps/fF times its load plus 1.1 r c L\ :sup:`2`, with the estimate's
 r = 2.07 ohm/um and c = 0.173 fF/um at the slow corner. The sign-off's
 extraction gives edges up to 24% slower than this estimate, and repair keeps
 30% slew margin, so the estimate must stay at 0.7 ns for the 1 ns limit.
-With a 10 fF load that holds up to L = 495 um. A 1,000 um bound left 168
-pins over the limit on the routed top.
+With a 10 fF load that holds up to L = 495 um. The top still bounds its
+wires at 1,000 um, because at 500 um the new buffers' incremental global
+route stopped on congestion along the north band (GRT-0232). That bound
+left 168 pins over the limit on run 14's routed top.

@@ -35,3 +35,7 @@ proc repair_antennas {args} {
   uplevel 1 [list repair_antennas_on_free_nets {*}$args]
   foreach net $kept { $net setDoNotTouch 1 }
 }
+
+# Setup repair on the top removes no buffers: a removal inside the incremental global route stopped the
+# router with an edge usage of 65535 (GRT-0228).
+lappend setup_repair_options -skip_buffer_removal

@@ -29,17 +29,18 @@ edges up to 24% slower than the estimate) and a wire bound of 500 um,
 derived in the specification (*Wire length*). The extraction after routing
 then found no electrical miss, and the ECO repairs only setup and hold.
 
-Three faults of the ECO came up on the way and are mended in
+Two faults of the ECO came up on the way and are mended in
 ``flow/eco.tcl``:
 
-* with an incremental global route open, ``repair_design`` stopped at a net
-  whose guides missed a pin (RSZ-0074), with fresh or cleared guides too;
-* without one, setup repair crashed the tool in the global router (signal
+* With an incremental global route open, ``repair_design`` stopped at a net
+  whose guides missed a pin (RSZ-0074), with fresh or cleared guides too.
+* Without one, setup repair crashed the tool in the global router (signal
   11, ``getPinGridPositions`` from a buffer removal, ``addDirtyNet`` from a
-  resize);
-* so setup repair runs inside an incremental global route and only sizes
-  cells, hold repair inserts buffers, and every net is then routed globally
-  again.
+  resize).
+
+Setup repair now runs inside an incremental global route and only sizes
+cells, hold repair inserts buffers, and every net is then routed globally
+again.
 
 Two more misses appeared and were fixed at the clock tree stage: a clock
 leaf of eight sinks took an antenna diode as its ninth load (leaves now take
@@ -115,10 +116,12 @@ path crossed half the die. The tap FIFOs were as scattered
 (``u_tap_fifo2`` from x = 1,364.6 to 3,974.4 um), which gave the flat setup
 miss of ``tap2_valid`` into a ring clock gate.
 
-The fix is placement, not an RTL change: the read decode is short once its
-cells sit together at the AXI pins, so the register file keeps its one-cycle
-read. Synthesis now keeps each unit's instance name on its gates (units
-mapped one by one, then flattened, 14,368 cells against 13,921), and global
+The fix chosen is placement, not an RTL change, so the register file keeps
+its one-cycle read. With its cells together at the AXI pins the read decode
+should be short, but the path has not yet been timed on the fenced
+placement. Synthesis now keeps each unit's instance name on its gates
+(units mapped one by one, then flattened: the flow's count rose from 13,921
+to 14,368 cells), and global
 placement holds each unit to its region by fences found by name. The
 fences go after global placement, since repair and clock buffers cannot
 enter them.
@@ -177,9 +180,10 @@ Top: other changes of the closure
   no estimate offsets, and the ECO measures them again on the extracted
   tree and adds stages to early ones. Clock nets over the fanout limit are
   split (16 at the west branch's root in run 14; 10 nets split in run 17).
-* Global routing's first pass on the top now ends with 0 overflow (Metal3
-  and Metal5 derated 10% instead of 15%). Antenna repair there runs one
-  iteration: the second stopped the router (GRT-0232).
+* Global routing's first pass on the top now ends with 0 overflow. With
+  Metal3 and Metal5 derated 15%, 89 overflows stayed over the tap FIFOs
+  after 30 iterations, so both are now derated 10%. Antenna repair there
+  runs one iteration, because the second stopped the router (GRT-0232).
 * Grid: see *Power grid* in the specification and the design review's G1 to
   G5. The VDD_AON TopMetal1 straps are 10 um in every channel, the west
   region and the east margin, where run 14 had 2.2 um straps in the west
@@ -229,8 +233,8 @@ timed both SRAM ports (1,072 checks each), because the SRAM views time both
 ports whatever ``A_BIST_EN`` holds. On a scratch copy of the constraints
 that also held the idle port's memory enable, func timed 1,072 functional
 port checks and no BIST port check, and bist the reverse, with slow setup
-unchanged. The constraints now hold it; the flat run on the closure's
-routed netlists has not been made.
+unchanged. The constraints now hold it. Flat timing has not been run since,
+because the closure's top has not been routed.
 
 ``+test=sram_fault`` makes the bench's SRAM model invert one bit of one
 BIST read in a chosen strip, SRAM, address and March element, and expects

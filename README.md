@@ -29,7 +29,7 @@ holds the run table and records.
 | AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.171 ns setup, +0.120 ns hold; aclk to clk +2.166 ns, +0.046 ns, all at 7.142 ns | `make flat-timing`, run 14 |
 | Modes | func, off, shift, bist | all four timed at every stage and in both sign-offs; func and bist now hold the idle SRAM port's enable, so they time different SRAM ports | `make ci`; runs 14 and 15 |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,368 top (synthesis, no buffers or ties) | partition sign-off, run 15; `make flow` |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition (sign-off count), 14,368 top (flow's synthesis count, no buffers or ties) | partition sign-off, run 15; `make flow` |
 | Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified | `make checks`; partition sign-off, run 15 |
 | Channels | at most 40 um | 39.84 um | `make checks` |
 | Clock insertion | at most 5.1 ns, flat | 3.294 ns slow, 1.645 ns fast | flat clock check, run 14 |
@@ -105,16 +105,17 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
   above, misses in `signoff/pending`). Since then its placement holds every
   unit to its region, its grid is rebuilt from a resistance budget, its
   scan enable has a planned tree, its partition outputs run straight to
-  their clamps, and its ECO reroutes only what it touches; the routed top
-  of these changes has not been through the sign-off yet (record *Closure
-  of the partition, and the top's placement and grid*).
+  their clamps, and its ECO reroutes only what it touches. The top with
+  these changes has reached global routing (run 17) and has not yet been
+  routed or signed off (record *Closure of the partition, and the top's
+  placement and grid*).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion along the north band.
 - Timing-driven placement stops in its buffering when fences are in place
   (RSZ-2008), so the top places by wire length.
-- The stricter antenna deck finds 131 nets over a ratio of 220 in run 14's
-  top GDS (`make antenna-strict`).
+- The stricter antenna deck (`make antenna-strict`) gives 757 markers on
+  run 14's top GDS, 637 of them over a ratio of 220 (131 on TopMetal2).
 - The top's TopMetal1 straps are cut where they meet the partitions' drops
   in the bands, and the VSS drops have no via to the Metal1 rails
   (design review G5).
@@ -132,4 +133,5 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
   commands it takes, and `make clamp-check` compares the netlist with the
   UPF's whole isolation list.
 - Across both levels the 2% limit is checked by `make ir-total` on the two
-  sign-off runs; with run 14's top it fails on every rail.
+  sign-off runs. It has not been run with a top on the new grid. On run
+  14's top and run 12's partition it failed on every rail.
