@@ -195,8 +195,8 @@ deck on the GDS.
    * - 17
      - 8d021f2 and later
      - jadraque_hmg
-     - every unit fenced at 0.60 density, global route 0 overflow
-     - 
+     - every unit fenced at 0.60 density, global route 0 overflow; stopped in the routing after global routing's repair
+     - -2.474 on the global route, before setup repair
      - 
      - 
      - 0

@@ -241,3 +241,49 @@ BIST read in a chosen strip, SRAM, address and March element, and expects
 BIST to report code 2 for exactly that strip and SRAM. The compare mutant
 of ``hmg_march`` is now caught at the top (28 of 30, 18 of 20 in control),
 and three more in the partition (26 of 30, 19 of 20).
+
+Where the top stopped (run 17)
+------------------------------
+
+With every unit fenced at 0.60, the first global route of the top ended
+with 0 overflow (3.83 m of wire). The repairs on the global route's
+parasitics then went as follows, one fault at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step in ``flow/grt.tcl``
+     - Result
+     - Change
+   * - antenna repair, second iteration
+     - GRT-0232, congestion too high
+     - one iteration a call on the top
+   * - antenna diode beside a clamp
+     - ODB-0373, the partition output's net is kept
+     - kept nets released around antenna repair
+   * - ``repair_design`` with a 500 um bound
+     - GRT-0232 in its incremental route
+     - the top bounds wires at 1,000 um
+   * - setup repair, buffer removal
+     - GRT-0228, edge usage 65535
+     - no buffer removal in the top's setup repair
+   * - ``global_route -end_incremental`` after repair
+     - still running after 25 minutes on one thread, stopped
+     - none yet
+
+At the last attempt the repairs inserted 590 buffers on 373 nets (354 long
+wires, 131 slew misses), setup repair 24 buffers with 484 endpoints
+failing on the estimate (worst -2.474 ns, ``u_bist_seq.done_q[2]_reg/D``,
+the BIST status from the partitions through their clamps), and hold repair
+50 buffers. The top was not routed in this run, so none of its sign-off
+figures changed: the top's pending rows still give run 14.
+
+Unchecked
+---------
+
+* The top's register-file read path, tap FIFO paths, scan enable tree,
+  clock balance, grid and antennas are not measured on a routed top.
+* ``make ir-total``, ``make clamp-check``, ``make handoff`` and
+  ``make antenna-strict`` were shown failing on damaged inputs and on run
+  14's top; none has run on a top of the closure.
+* The stricter antenna deck ran only on run 14's GDS.

@@ -106,8 +106,9 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
   unit to its region, its grid is rebuilt from a resistance budget, its
   scan enable has a planned tree, its partition outputs run straight to
   their clamps, and its ECO reroutes only what it touches. The top with
-  these changes has reached global routing (run 17) and has not yet been
-  routed or signed off (record *Closure of the partition, and the top's
+  these changes reached global routing with 0 overflow (run 17), where the
+  router stopped or stalled in the incremental routes of each repair, so it
+  has not been routed or signed off (record *Closure of the partition, and the top's
   placement and grid*).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
