@@ -526,7 +526,9 @@ level may drop 0.8% of 1.2 V, which is 9.6 mV. The workload draws 65.3 mA
 from VDD_MRG in each partition (78.4 mW over the bench's full-rate window,
 run 15, 261 mA in all), 27.6 mA from VDD_AON in the top (run 14, over the
 whole run) and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
-0.0145 ohm per square.
+0.0145 ohm per square. A strap of width W carrying a current I that its
+loads draw evenly along a length L drops I x 0.0145 x L / (2 W) on
+TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -535,37 +537,75 @@ whole run) and the sum of both from VSS. TopMetal1 has 0.021 ohm and TopMetal2
      - Shape
      - Current
      - Drop (mV)
-   * - VDD_MRG taps along the south rail
+   * - VDD_MRG along the south rail
      - TopMetal2, 17.5 um wide, taps 820 um apart
-     - 44 mA a tap
-     - 2.8
-   * - VDD_MRG up the partition's VDD straps to its middle
-     - 16 TopMetal1 straps of 8 um
+     - 44 mA a tap, 22 mA each way
+     - 3.7
+   * - VDD_MRG up a partition's VDD straps to its middle
+     - 16 TopMetal1 straps of 8 um, each under a TopMetal2 strap of 20 um
      - 65.3 mA
-     - 5.8
+     - 1.3
    * - VDD_AON from the north band to the south band
      - TopMetal1 straps of 10 um, 20 um in the west region and 10 um in
-       each channel and the east margin
-     - 7 mA (a quarter of the top)
-     - 2.7
-   * - VDD_AON and VSS along a band
-     - TopMetal2 straps of 12 um at a 40 um pitch: in the south band one
-       VSS and two VDD_AON straps, in the north band four in all
-     - up to 48 mA a VSS tap
-     - 4.1
+       each channel and the east margin, 1,160 um long
+     - about 1.4 mA a strap
+     - 3.4
+   * - VDD_AON and VSS across the south band's rows
+     - a TopMetal1 stub between every two drops of a partition, VDD_AON
+       and VSS in turn, 37.8 um apart
+     - rows of at most 38 um to a stub
+     - under 0.1
+   * - VSS along the north edge
+     - TopMetal2 rail of 50 um, taps 1,696 um apart
+     - up to 70 mA a tap
+     - 4.3
+   * - VSS along the south band
+     - TopMetal2 strap of 36 um, taps 1,696 um apart
+     - up to 40 mA a tap
+     - 3.4
+   * - VDD_AON along the north band
+     - TopMetal2 rail of 16 um under the VSS rail, taps 848 um apart
+     - about 5 mA a tap
+     - 0.5
+
+From the south edge up, the south band holds the VDD_MRG rail (17.5 um,
+the VDD_MRG pin), a VSS strap of 36 um and a VDD_AON strap of 14 um, 4 um
+apart. The north edge holds a VSS rail of 50 um with a VDD_AON rail of
+16 um 4 um below it, and the rest of the north band, the west region and
+the east margin keep TopMetal2 straps of 12 um at a 40 um pitch. The six
+taps of each rail stand evenly along its rail: VDD_MRG's on the south
+rail, VDD_AON's on its north rail, and VSS's three on the north rail and
+three on the south strap.
 
 The partition's straps are 8 um wide, because the top feeds VDD_MRG from the
 south edge alone and the whole partition's current climbs them. Their via
 stacks to the Metal1 rails keep four columns, so Metal2 to Metal5 stay free
-beside them. The top's TopMetal1 straps stand 77.58 um apart, one sixteenth
-of the partition pitch, so that a VDD_AON and a VSS strap of 10 um stand in
-the middle of every channel and leave about 7 um of TopMetal1 and every
-lower layer to the channel's signals and clock branches. The south rail
-starts in the die margin and its first band strap stands 5 um above it. The
-partition's climb is counted in its own sign-off (design review, G1 and
-G2), so the top's share of VDD_MRG is the rail and the drops through the
-south band and the TopVia2 cuts. Run 15's partition sign-off measured
-8.2 mV (0.68%) on VDD, more than the 5.8 mV estimated here for the climb.
+beside them. Over each of them the top lays a TopMetal2 strap of 20 um on
+the same net, joined to it by TopVia2 cuts along its length, so that most
+of the climbing current runs on TopMetal2; these straps replace the
+TopMetal2 straps of 4 um that crossed the partitions at a 40 um pitch. They
+cover 53% of TopMetal2 over a partition, and no 200 um window of the top's
+TopMetal2 is over 55% (the kit allows 70%).
+
+The top's TopMetal1 straps stand 77.58 um apart, one sixteenth of the
+partition pitch, so that a VDD_AON and a VSS strap of 10 um stand in the
+middle of every channel and leave about 7 um of TopMetal1 and every lower
+layer to the channel's signals and clock branches. Under a partition's
+south edge most of them met its drops and were cut, so the band's rows
+reached TopMetal2 only near the channels, and VDD_AON fell from about
+4 mV at each channel to 14 mV under the middle of each partition (run 18).
+The stubs between the drops end 1 um below the core, so that the first
+row's rails lie under them whole; before that the first row's VSS rail at
+the east end stood at 10 mV.
+
+The partition's climb is also counted in its own sign-off (design review,
+G1 and G2), which feeds its VDD pins at their south ends. Run 15's
+partition sign-off measured 8.2 mV (0.68%) on VDD.
+
+Rebuilt on run 19's routed top with this grid, the sign-off's own analysis
+gave 0.42% on VDD_AON, 0.25% on VDD_MRG and 0.61% on VSS, against 1.04%,
+1.24% and 0.95% with the former grid on the same placement. The figures of
+the grid's own run are in the runs' table.
 
 Budgets
 -------

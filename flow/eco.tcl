@@ -14,10 +14,34 @@ set_propagated_clock [all_clocks]
 # router's patches (8,136 Metal2 minimum-area violations in the sign-off's routing check otherwise).
 if {[info exists eco_repair] && !$eco_repair} { save_stage 9_eco }
 
+# A level may extract as the sign-off does: with the kit's cut resistances and each corner's capacitance
+# scale (eco_cut_ohms, eco_corner_cap), so that repair sees the delays that sign-off will read.
+proc extract_routing {spef} {
+  global platform
+  if {[info exists ::eco_cut_ohms]} {
+    dict for {layer ohms} $::eco_cut_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  }
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $spef
+  if {![info exists ::eco_corner_cap]} {
+    read_spef $spef
+    return
+  }
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::eco_corner_cap {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { fail "no capacitance unit in $spef" }
+    set name [file rootname $spef]_$corner.spef
+    set file [open $name w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $name
+  }
+}
+
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/9_route.spef
-read_spef $build/9_route.spef
+extract_routing $build/9_route.spef
 
 proc report_state {label} {
   hold_scan_off
@@ -55,6 +79,44 @@ if {$clock_trunk} {
 # cells, since its buffer moves crashed the tool in the global router (signal 11 in getPinGridPositions),
 # and without an incremental global route so did sizing (signal 11 in addDirtyNet).
 global_route -start_incremental
+# A level may size up the driver of every net whose extracted edge reaches eco_slew_sizing (ns) at an input
+# pin, to the smallest drive of the same function with four times the strength, or else the strongest. Global routing's repair
+# sees the estimate, on which run 18's top had 2 pins over 0.85 ns, where sign-off found 55 over 1 ns.
+proc next_drive {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} { return "" }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^$stem\\d+\$" [$other getName]]} continue
+      set size [lindex [split [$other getName] _] end]
+      if {$size > $strength} { lappend sizes $size }
+    }
+  }
+  if {![llength $sizes]} { return "" }
+  set sizes [lsort -integer $sizes]
+  foreach size $sizes { if {$size >= 4 * $strength} { return $stem$size } }
+  return $stem[lindex $sizes end]
+}
+if {[info exists eco_slew_sizing]} {
+  set sized 0
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $eco_slew_sizing} continue
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $drivers [$inst getName]]} continue
+    set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    set bigger [next_drive [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    dict set drivers [$inst getName] $bigger
+    replace_cell $cell $bigger
+    incr sized
+  }
+  puts "eco: $sized drivers sized up for edges over $eco_slew_sizing ns"
+}
 hold_scan_off
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   {*}$setup_repair_options
@@ -122,7 +184,5 @@ if {$antenna_repair} {
 # saved ahead of extraction, which drops the router's patches
 save_stage 9_eco
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
+extract_routing $build/9_eco.spef
 report_state after

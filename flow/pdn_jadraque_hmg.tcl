@@ -6,8 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_MRG
 
 # partition pins continue as TopMetal1 drops into the bands: VDD from a TopMetal2 rail in the south
-# margin, which carries the VDD_MRG taps, and VSS both ways; drawn before the grid, so that the top's
-# own straps keep clear of them
+# margin, which carries the VDD_MRG taps, and VSS both ways. These shapes and the ones below are drawn
+# before the grid, so that the top's own straps keep clear of them.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set switched [$block findNet VDD_MRG]
@@ -46,6 +46,94 @@ drop_pins VDD VDD_MRG south [lindex $rail 1]
 drop_pins VSS VSS south [$core yMin]
 drop_pins VSS VSS north [$core yMax]
 
+# TopMetal1 stubs in the south band between the partitions' drops, VDD_AON and VSS in turn. The top's
+# TopMetal1 straps keep the pitch that puts a pair in every channel, so under a partition most of them
+# meet its drops and are cut, and the band's rails reached TopMetal2 only near the channels (run 18:
+# VDD_AON fell from 4 mV at each channel to 14 mV under the middle of each partition). The stubs reach
+# 1 um past the core, so that the first row's rail is under them whole, and stop 2 um short of the
+# partition, whose abstract blocks TopMetal1 over its whole outline.
+proc gap_stubs {nets width clearance} {
+  global partitions
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  foreach net $nets { set wiring($net) [odb::dbSWire_create [$block findNet $net] ROUTED] }
+  set core [$block getCoreArea]
+  set half [dbu [expr {$width / 2.0}]]
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set outline [$inst getBBox]
+    set height [expr {[$outline yMax] - [$outline yMin]}]
+    set drops {}
+    foreach pin {VDD VSS} {
+      foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
+          lappend drops [list [expr {[$outline xMin] + [$box xMin]}] [expr {[$outline xMin] + [$box xMax]}]]
+        }
+      }
+    }
+    set drops [lsort -integer -index 0 $drops]
+    set index 0
+    foreach left [lrange $drops 0 end-1] right [lrange $drops 1 end] {
+      set net [lindex $nets [expr {$index % [llength $nets]}]]
+      incr index
+      if {[lindex $right 0] - [lindex $left 1] < 2 * ($half + [dbu $clearance])} continue
+      set centre [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+      odb::dbSBox_create $wiring($net) $layer [expr {$centre - $half}] [expr {[$core yMin] - [dbu 1.0]}] \
+        [expr {$centre + $half}] [expr {[$outline yMin] - [dbu 2.0]}] STRIPE
+    }
+  }
+}
+gap_stubs {VDD_AON VSS} $strap_width 3.0
+
+# TopMetal2 rails across the die that the taps feed: VSS along the north edge with VDD_AON below it, and
+# in the south band VSS and VDD_AON above the switched rail. Each is a supply pin.
+proc supply_rail {net y0 y1} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set box [list [expr {[$die xMin] + [dbu $::die_margin]}] [dbu $y0] [expr {[$die xMax] - [dbu $::die_margin]}] [dbu $y1]]
+  odb::dbSBox_create [odb::dbSWire_create [$block findNet $net] ROUTED] [$tech findLayer TopMetal2] {*}$box STRIPE
+  return $box
+}
+set top_edge [expr {[um [[$block getDieArea] yMax]] - 1.0}]
+set rail_pins {}
+lappend rail_pins VSS [supply_rail VSS [expr {$top_edge - $north_vss_rail}] $top_edge]
+set below [expr {$top_edge - $north_vss_rail - $rail_spacing}]
+lappend rail_pins VDD_AON [supply_rail VDD_AON [expr {$below - $north_aon_rail}] $below]
+set above [expr {[lindex $switched_rail 1] + $rail_spacing}]
+lappend rail_pins VSS [supply_rail VSS $above [expr {$above + $south_vss_rail}]]
+set above [expr {$above + $south_vss_rail + $rail_spacing}]
+lappend rail_pins VDD_AON [supply_rail VDD_AON $above [expr {$above + $south_aon_rail}]]
+
+# TopMetal2 straps over every supply pin of a partition, on the pin's own net and inside the outline.
+# The partition's current climbs its TopMetal1 straps from the south drops, and a strap of TopMetal2 over
+# each, joined to it along its length, carries most of it (run 18: VDD_MRG 1.24%, mostly that climb).
+proc pin_straps {width} {
+  global partitions
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer TopMetal1]
+  set half [dbu [expr {$width / 2.0}]]
+  foreach {pin net} {VDD VDD_MRG VSS VSS} {
+    set wiring [odb::dbSWire_create [$block findNet $net] ROUTED]
+    foreach name $partitions {
+      set inst [$block findInst $name]
+      set outline [$inst getBBox]
+      set height [expr {[$outline yMax] - [$outline yMin]}]
+      foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
+          set centre [expr {[$outline xMin] + ([$box xMin] + [$box xMax]) / 2}]
+          odb::dbSBox_create $wiring [$tech findLayer TopMetal2] [expr {$centre - $half}] [$outline yMin] \
+            [expr {$centre + $half}] [$outline yMax] STRIPE
+        }
+      }
+    }
+  }
+}
+pin_straps $pin_strap_width
+
 set bterm [odb::dbBTerm_create $switched VDD_MRG]
 $bterm setSigType POWER
 $bterm setIoType INOUT
@@ -70,16 +158,32 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $band_strap_width -spacing 8.0 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# partitions: TopMetal2 straps of VDD_MRG and VSS dropping onto their TopMetal1 pins
+# partitions: the straps over their pins join them through TopVia2 along their length
 define_pdn_grid -name strips -macro -cells hmg_strip -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid strips -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 10.0 -nets {VDD_MRG VSS}
 add_pdn_connect -grid strips -layers {TopMetal1 TopMetal2}
 
 # vias where the drops cross a TopMetal2 rail or strap of their own net
 define_pdn_grid -name drops -existing
 add_pdn_connect -grid drops -layers {TopMetal1 TopMetal2}
 
+# The partitions' abstracts block no TopMetal2, so the top's own TopMetal2 straps are kept out of their
+# outlines while the grid is drawn, which leaves the pin straps alone there.
+set keepouts {}
+foreach name $partitions {
+  set outline [[$block findInst $name] getBBox]
+  lappend keepouts [odb::dbObstruction_create $block [$tech findLayer TopMetal2] \
+    [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+}
 pdngen
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+
+foreach {net box} $rail_pins {
+  set bterm [lindex [[$block findNet $net] getBTerms] 0]
+  if {$bterm eq ""} { fail "no supply pin on $net for its rail" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer TopMetal2] {*}$box
+  $bpin setPlacementStatus FIRM
+}
 
 # supply taps for the drop analysis
 proc edge_strap {net side} {

@@ -74,5 +74,33 @@ proc release_units {} {
   set block [ord::get_db_block]
   foreach group [$block getGroups] { odb::dbGroup_destroy $group }
   foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+  bist_clamps_to_pins
+}
+
+# Each BIST clamp goes beside the partition pin that it isolates, just north of the partition, and
+# legalisation takes it from there. Placed by wire length, the BIST clamps moved about 550 um west towards
+# the sequencer, and the partition's kept output nets reached 1.18 ns edges at the slow corner (run 18).
+# The other clamps stay where placement put them, beside their pins in the south band.
+proc bist_clamps_to_pins {} {
+  global partitions halo
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name $partitions {
+    set outline [[$block findInst $name] getBBox]
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![string match u_clamp_bist* [$inst getName]]} continue
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$outline yMax] + [dbu $halo]}]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "BIST clamps moved to their pins: $moved"
+  if {!$moved} { fail "no BIST clamp found on a partition output" }
 }
 

@@ -8,6 +8,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # repair on the flow's extraction keeps the partition's margins for the difference from the sign-off's
 set eco_setup_margin 0.35
 set eco_hold_margin 0.08
+# The ECO extracts as the sign-off does: the kit's cut resistances (the tech LEF gives Via3 none) and the
+# capacitance of each corner scaled by the kit's factor. Run 18's ECO read setup +0.074 ns on its nominal
+# extraction where sign-off read -0.350 ns, and 55 pins over the 1 ns edge where the flow saw none.
+set eco_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set eco_corner_cap {slow 1.12 fast 0.88}
+# drivers of edges over 0.85 ns on that extraction are sized up, 15% under the limit for the final reroute
+set eco_slew_sizing 0.85
 # The ECO clears every signal wire before its global route (see flow/eco.tcl). Redrawing every net after
 # the repairs stalled the router on run 13's congested placement for over half an hour at 88 violations;
 # run 18's placement routed clean in 8 iterations.
@@ -40,3 +47,28 @@ proc repair_antennas {args} {
 # Setup repair on the top removes no buffers: a removal inside the incremental global route stopped the
 # router with an edge usage of 65535 (GRT-0228).
 lappend setup_repair_options -skip_buffer_removal
+
+# Global routing's estimate takes the platform's layer resistance and capacitance for every corner, and
+# sign-off scales capacitance by the kit's factor at each corner. The top's stages from global routing on
+# estimate each corner with that factor too, so that repair before routing sees the slow corner's delays.
+rename set_layers set_layers_nominal
+proc set_layers {} {
+  global platform
+  set_layers_nominal
+  rename ::set_layer_rc ::set_layer_rc_nominal
+  rename ::set_wire_rc ::set_wire_rc_nominal
+  foreach {corner scale} $::eco_corner_cap {
+    foreach command {set_layer_rc set_wire_rc} {
+      proc ::$command {args} [format {
+        set at [lsearch -exact $args -capacitance]
+        if {$at >= 0} { lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * %s}] }
+        ::%s_nominal {*}$args -corner %s
+      } $scale $command $corner]
+    }
+    source $platform/setRC.tcl
+  }
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::set_layer_rc_nominal ::set_layer_rc
+  rename ::set_wire_rc_nominal ::set_wire_rc
+}

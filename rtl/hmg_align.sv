@@ -74,15 +74,20 @@ module hmg_align (
   logic [8:0]  column;
   logic [11:0] row;
   logic        frame;
-  logic [11:0] last_row;
+  logic [11:0] next_row;
+  logic        row_last;
   logic        at_origin;
   logic        frame_last;
   logic        popped_any;
   logic [9:0]  flush_remaining;
 
-  assign last_row = frame_height - 12'd1;
+  // The last row is the one whose successor equals the frame height. Comparing the successor, formed from
+  // the local row register, takes the subtraction out of the frame height's path across the die; the
+  // comparison is the same in 12-bit arithmetic.
+  assign next_row = row + 12'd1;
+  assign row_last = (next_row == frame_height);
   assign at_origin = (column == 9'd0) & (row == 12'd0);
-  assign frame_last = (column == 9'd511) & (row == last_row);
+  assign frame_last = (column == 9'd511) & row_last;
 
   // beat decision
   logic live;
@@ -193,7 +198,7 @@ module hmg_align (
     end else if (pop_now) begin
       column <= column + 9'd1;
       if (column == 9'd511) begin
-        row <= (row == last_row) ? 12'd0 : row + 12'd1;
+        row <= row_last ? 12'd0 : next_row;
       end
       if (frame_last) begin
         frame <= ~frame;

@@ -159,10 +159,15 @@ module hmg_tap_fifo (
   logic        frame;
   logic        frame_last;
   logic        frame_next;
-  logic [11:0] last_row;
+  logic [11:0] next_row;
+  logic        row_last;
 
-  assign last_row = frame_height - 12'd1;
-  assign frame_last = (column == 9'd511) & (row == last_row);
+  // The last row is the one whose successor equals the frame height. Comparing the successor, formed from
+  // the local row register, takes the subtraction out of the frame height's path across the die; the
+  // comparison is the same in 12-bit arithmetic.
+  assign next_row = row + 12'd1;
+  assign row_last = (next_row == frame_height);
+  assign frame_last = (column == 9'd511) & row_last;
   assign frame_next = frame ^ (write & frame_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,7 +182,7 @@ module hmg_tap_fifo (
     end else if (write) begin
       column <= column + 9'd1;
       if (column == 9'd511) begin
-        row <= (row == last_row) ? 12'd0 : row + 12'd1;
+        row <= row_last ? 12'd0 : next_row;
       end
       frame <= frame_next;
     end
