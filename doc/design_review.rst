@@ -242,3 +242,64 @@ split's arithmetic). Two points stand:
      - None taken. No register or clock gate lies in a channel between
        the two heights in run 18.
      - ``make clock-check``
+
+Top grid and frame-end compare
+------------------------------
+
+The top's grid as redrawn for the 0.8% budget (rails, south-band stubs and
+TopMetal2 straps over the partitions' pins) and the restated frame-end
+compare of the tap FIFO and alignment controller were read against the
+requirements, the partition's abstract and the grid script by a reader who
+had no part in them. The compare was found equal for every pair of 12-bit
+values, frame heights 0 and 1 included, and the script's arithmetic was
+recomputed row by row. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The stubs are drawn ahead of the grid like the drops, whose row
+       crossings get no via (PDN-0110), so the south band's rows would
+       reach TopMetal2 only at the channels.
+     - none
+     - None needed. Run 21's grid gives each of the 64 VDD_AON and 60 VSS
+       stubs a full via stack at every row (576 and 600 Via1 arrays).
+     - run 21, grid database
+   * - T2
+     - With the cross straps gone, the partitions' abstracts block no
+       TopMetal2, and 108 pieces of the top's VDD_AON band straps reached
+       up to 6.4 um into the outlines from the west.
+     - high
+     - TopMetal2 obstructions over every outline while the grid is drawn.
+       The band straps then stop 2 um short of each outline, and only the
+       pin straps lie over a partition.
+     - run 22, grid database
+   * - T3
+     - The plan quoted IR figures of the new grid that no run in the
+       table had made.
+     - medium
+     - The figures come from rebuilding the grid alone on run 19's routed
+       database, and that probe is recorded with the run that followed.
+     - runs record, top grid
+   * - T4
+     - Each stub ended 1.0 um from the partition's outline, which its
+       abstract blocks on TopMetal1, against the 1.64 um spacing.
+     - medium
+     - The stubs stop 2 um short of the outline.
+     - run 22, sign-off DRC
+   * - T5
+     - The rails run side by side for 5 mm at 4 um, where the kit's
+       wide-metal rule asks for 5 um. A 200 um window at the south edge
+       over a partition holds about 66% TopMetal2, not the 55% quoted.
+       The VDD_MRG rows left out the south band's drops and the TopVia2
+       cuts, about 1.1 mV.
+     - low
+     - Rails 5 um apart, the density figure and the budget rows
+       corrected.
+     - run 22, sign-off DRC

@@ -541,6 +541,10 @@ TopMetal2.
      - TopMetal2, 17.5 um wide, taps 820 um apart
      - 44 mA a tap, 22 mA each way
      - 3.7
+   * - VDD_MRG through the south band's drops and TopVia2 cuts
+     - 16 TopMetal1 drops of 8 um, 65 um long, a partition
+     - 65.3 mA
+     - 1.1
    * - VDD_MRG up a partition's VDD straps to its middle
      - 16 TopMetal1 straps of 8 um, each under a TopMetal2 strap of 20 um
      - 65.3 mA
@@ -569,9 +573,9 @@ TopMetal2.
      - 0.5
 
 From the south edge up, the south band holds the VDD_MRG rail (17.5 um,
-the VDD_MRG pin), a VSS strap of 36 um and a VDD_AON strap of 14 um, 4 um
-apart. The north edge holds a VSS rail of 50 um with a VDD_AON rail of
-16 um 4 um below it, and the rest of the north band, the west region and
+the VDD_MRG pin), a VSS strap of 36 um and a VDD_AON strap of 14 um, 5 um
+apart, the kit's spacing for wide metal. The north edge holds a VSS rail
+of 50 um with a VDD_AON rail of 16 um 5 um below it, and the rest of the north band, the west region and
 the east margin keep TopMetal2 straps of 12 um at a 40 um pitch. The six
 taps of each rail stand evenly along its rail: VDD_MRG's on the south
 rail, VDD_AON's on its north rail, and VSS's three on the north rail and
@@ -584,8 +588,11 @@ beside them. Over each of them the top lays a TopMetal2 strap of 20 um on
 the same net, joined to it by TopVia2 cuts along its length, so that most
 of the climbing current runs on TopMetal2; these straps replace the
 TopMetal2 straps of 4 um that crossed the partitions at a 40 um pitch. They
-cover 53% of TopMetal2 over a partition, and no 200 um window of the top's
-TopMetal2 is over 55% (the kit allows 70%).
+cover 53% of TopMetal2 over a partition, and a 200 um window at the south
+edge over a partition holds about 66% (the kit allows 70%). The
+partitions' abstracts block no TopMetal2, so the top's TopMetal2 is kept
+out of their outlines while the grid is drawn, and only the pin straps lie
+over a partition.
 
 The top's TopMetal1 straps stand 77.58 um apart, one sixteenth of the
 partition pitch, so that a VDD_AON and a VSS strap of 10 um stand in the
@@ -594,18 +601,18 @@ layer to the channel's signals and clock branches. Under a partition's
 south edge most of them met its drops and were cut, so the band's rows
 reached TopMetal2 only near the channels, and VDD_AON fell from about
 4 mV at each channel to 14 mV under the middle of each partition (run 18).
-The stubs between the drops end 1 um below the core, so that the first
-row's rails lie under them whole; before that the first row's VSS rail at
+The stubs between the drops reach 1 um below the core, so that the first
+row's rails lie under them whole, and stop 2 um short of the partition; before that the first row's VSS rail at
 the east end stood at 10 mV.
 
 The partition's climb is also counted in its own sign-off (design review,
 G1 and G2), which feeds its VDD pins at their south ends. Run 15's
 partition sign-off measured 8.2 mV (0.68%) on VDD.
 
-Rebuilt on run 19's routed top with this grid, the sign-off's own analysis
-gave 0.42% on VDD_AON, 0.25% on VDD_MRG and 0.61% on VSS, against 1.04%,
-1.24% and 0.95% with the former grid on the same placement. The figures of
-the grid's own run are in the runs' table.
+Drawn alone on run 19's routed database, this grid gave 0.42% on VDD_AON,
+0.25% on VDD_MRG and 0.61% on VSS in the sign-off's own analysis, against
+1.04%, 1.24% and 0.95% with the former grid on the same placement (runs
+record, top grid).
 
 Budgets
 -------

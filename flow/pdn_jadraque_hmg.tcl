@@ -19,6 +19,21 @@ set rail [list [$first xMin] [dbu [lindex $switched_rail 0]] [$last xMax] [dbu [
 odb::dbSBox_create [odb::dbSWire_create $switched ROUTED] [$tech findLayer TopMetal2] {*}$rail STRIPE
 
 
+# x extents of a partition's full-height TopMetal1 pins, in the top's coordinates
+proc strap_pins {inst pin} {
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  set outline [$inst getBBox]
+  set height [expr {[$outline yMax] - [$outline yMin]}]
+  set found {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
+      lappend found [list [expr {[$outline xMin] + [$box xMin]}] [expr {[$outline xMin] + [$box xMax]}]]
+    }
+  }
+  return $found
+}
+
 proc drop_pins {pin net side end} {
   global partitions
   set block [ord::get_db_block]
@@ -27,17 +42,12 @@ proc drop_pins {pin net side end} {
   foreach name $partitions {
     set inst [$block findInst $name]
     set outline [$inst getBBox]
-    set height [expr {[$outline yMax] - [$outline yMin]}]
-    foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
-        set left [expr {[$outline xMin] + [$box xMin]}]
-        set right [expr {[$outline xMin] + [$box xMax]}]
-        if {$side eq "south"} {
-          odb::dbSBox_create $wiring $layer $left $end $right [$outline yMin] STRIPE
-        } else {
-          odb::dbSBox_create $wiring $layer $left [$outline yMax] $right $end STRIPE
-        }
+    foreach pair [strap_pins $inst $pin] {
+      lassign $pair left right
+      if {$side eq "south"} {
+        odb::dbSBox_create $wiring $layer $left $end $right [$outline yMin] STRIPE
+      } else {
+        odb::dbSBox_create $wiring $layer $left [$outline yMax] $right $end STRIPE
       }
     }
   }
@@ -62,17 +72,7 @@ proc gap_stubs {nets width clearance} {
   foreach name $partitions {
     set inst [$block findInst $name]
     set outline [$inst getBBox]
-    set height [expr {[$outline yMax] - [$outline yMin]}]
-    set drops {}
-    foreach pin {VDD VSS} {
-      foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
-          lappend drops [list [expr {[$outline xMin] + [$box xMin]}] [expr {[$outline xMin] + [$box xMax]}]]
-        }
-      }
-    }
-    set drops [lsort -integer -index 0 $drops]
+    set drops [lsort -integer -index 0 [concat [strap_pins $inst VDD] [strap_pins $inst VSS]]]
     set index 0
     foreach left [lrange $drops 0 end-1] right [lrange $drops 1 end] {
       set net [lindex $nets [expr {$index % [llength $nets]}]]
@@ -112,22 +112,17 @@ lappend rail_pins VDD_AON [supply_rail VDD_AON $above [expr {$above + $south_aon
 proc pin_straps {width} {
   global partitions
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set layer [$tech findLayer TopMetal1]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
   set half [dbu [expr {$width / 2.0}]]
   foreach {pin net} {VDD VDD_MRG VSS VSS} {
     set wiring [odb::dbSWire_create [$block findNet $net] ROUTED]
     foreach name $partitions {
       set inst [$block findInst $name]
       set outline [$inst getBBox]
-      set height [expr {[$outline yMax] - [$outline yMin]}]
-      foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne $layer || [$box yMax] - [$box yMin] != $height} continue
-          set centre [expr {[$outline xMin] + ([$box xMin] + [$box xMax]) / 2}]
-          odb::dbSBox_create $wiring [$tech findLayer TopMetal2] [expr {$centre - $half}] [$outline yMin] \
-            [expr {$centre + $half}] [$outline yMax] STRIPE
-        }
+      foreach pair [strap_pins $inst $pin] {
+        set centre [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+        odb::dbSBox_create $wiring $layer [expr {$centre - $half}] [$outline yMin] \
+          [expr {$centre + $half}] [$outline yMax] STRIPE
       }
     }
   }
