@@ -222,6 +222,36 @@ deck on the GDS.
      - 0
      - not run
      - 559,180
+   * - 20
+     - c571765
+     - jadraque_hmg
+     - run 18's settings with the clock column fix; routed, stopped in the ECO
+     - -0.604 (ECO's nominal extraction)
+     - 
+     - -0.109
+     - 0
+     - not run
+     - 
+   * - 21
+     - 462d8a9
+     - jadraque_hmg
+     - grid from the resistance budget, frame-end compare, BIST clamps at pins, corner-scaled estimate; stopped in routing
+     - -0.063 (scaled estimate)
+     - -0.146
+     - +0.066
+     - 0
+     - not run
+     - 
+   * - 22
+     - 17cf767 (flow of 462d8a9, reviewed grid)
+     - jadraque_hmg
+     - routed, ECO on the sign-off's extraction, GDS, sign-off without DRC and function
+     - +0.172
+     - 0
+     - +0.048
+     - 0
+     - not run
+     - 554,490
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -229,6 +259,7 @@ partition* (run 6), *Top clock tree and the BIST result path* (runs 8
 to 10), *First routed top* (run 11), *Partition ECO with antenna
 rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
-sized by their traffic* (runs 18 and 19). Sign-off figures of runs 8, 9,
+sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
+on the sign-off's extraction* (runs 20 to 22). Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

@@ -13,11 +13,13 @@ SRAMs.
 **Status.** The design is not signed off. The partition (`hmg_strip`) is
 signed off: its whole `signoff run` gives SIGNOFF PASS with every check
 passing (run 15, commit 5c9a1f3). The top (`jadraque_hmg`) is not. Its best
-routed result is run 18 (commits ee1119d and 6cc2426), recorded in *The top
-routed on bands sized by their traffic*, whose sign-off was run without the
-DRC deck and the function group. Each of its misses stands in
-`signoff/pending` with its figure and cause. Each figure below names the run that gave it; `runs/`
-holds the run table and records.
+routed result is run 22 (commit 17cf767), recorded in *The top's grid, and
+repair on the sign-off's extraction*. Its sign-off, run without the DRC
+deck and the function group, meets setup, hold, clock pins and the IR
+drop of every rail, and misses the 1 ns edge on 6 pins of two detoured
+configuration nets, which stand in `signoff/pending` after three attempts.
+Each figure below names the run that gave it; `runs/` holds the run table
+and records.
 
 ![Routed partition: SRAMs at the edges and the island, standard cells in blue, fill in grey](runs/hmg_strip_final.png)
 
@@ -25,27 +27,30 @@ holds the run table and records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, extracted, all modes; top -0.350 ns (configuration to tap FIFO 2's ready, 10 endpoints); flat over both levels -0.420 ns on run 14 | partition sign-off, run 15; top sign-off, run 18; `make flat-timing`, run 14 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.038 ns; top -0.0005 ns (1 endpoint); flat +0.043 ns on run 14 | partition sign-off, run 15; top sign-off, run 18 |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.171 ns setup, +0.120 ns hold; aclk to clk +2.166 ns, +0.046 ns, all at 7.142 ns | `make flat-timing`, run 14 |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, extracted, all modes; top +0.172 ns; flat over both levels +0.095 ns, every mode | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.038 ns; top +0.048 ns; flat +0.055 ns | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.302 ns setup, +0.166 ns hold; aclk to clk +1.589 ns, +0.653 ns, all at 7.142 ns (slow corner) | `make flat-timing`, run 22 |
 | Modes | func, off, shift, bist | all four timed at every stage and in both sign-offs; func and bist now hold the idle SRAM port's enable, so they time different SRAM ports | `make ci`; runs 14 and 15 |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition (sign-off count), 14,368 top (flow's synthesis count, no buffers or ties) | partition sign-off, run 15; `make flow` |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (sign-off counts, no buffers or ties at the top) | partition sign-off, run 15; top sign-off, run 22 |
 | Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | `make checks`; partition sign-off, run 15 |
 | Channels | at most 40 um | 39.84 um | `make checks` |
-| Clock insertion | at most 5.1 ns, flat | 3.294 ns slow, 1.645 ns fast | flat clock check, run 14 |
-| Clock skew | at most 0.7 ns, flat | 0.737 ns slow (missed), 0.428 ns fast; not measured on run 18 | flat clock check, run 14 |
-| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36% (fed at its straps' ends); top VDD_AON 1.18%, VDD_MRG 1.24%, VSS 0.89% (missed) | partition sign-off, run 15; top sign-off, run 18 |
-| Slew, slow corner | 1 ns | partition met; top 55 pins over, worst 1.177 ns | partition sign-off, run 15; top sign-off, run 18 |
-| Antennas | check_antennas clean | both levels pass | partition sign-off, run 15; top sign-off, run 18 |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top LVS clean (run 18), DRC 0 markers on run 14, not run on run 18 | partition sign-off, run 15; top sign-off, runs 14 and 18 |
-| Power | | 78.4 mW a partition over the full-rate window; 349.4 mW the whole block | partition sign-off, run 15; top sign-off, run 18 |
+| Clock insertion | at most 5.1 ns, flat | 3.310 ns slow, 1.527 ns fast | `make clock-check`, run 22 |
+| Clock skew | at most 0.7 ns, flat | 0.653 ns slow, 0.300 ns fast | `make clock-check`, run 22 |
+| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36% (fed at its straps' ends); top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.60% | partition sign-off, run 15; top sign-off, run 22 |
+| Slew, slow corner | 1 ns | partition met; top 6 pins over on two configuration nets to strip 2, worst 1.675 ns (missed) | partition sign-off, run 15; top sign-off, run 22 |
+| Antennas | check_antennas clean | both levels pass | partition sign-off, run 15; top sign-off, run 22 |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top LVS clean (run 22), DRC 0 markers on run 14, not run on run 22 | partition sign-off, run 15; top sign-off, runs 14 and 22 |
+| Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | partition sign-off, run 15; top sign-off, run 22 |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the final netlists | `make sims-final`, run 14 |
 | RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage`, 1949101 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30, 19 of 20 (the `hmg_march` compare mutant is now caught) | `signoff --only mutants` with `+test=sram_fault` |
 
-**RTL freeze.** The RTL is frozen at commit 1949101. Later changes are
-flow, constraint, testbench and documentation changes only.
+**RTL freeze.** The RTL was frozen at commit 1949101. One change came
+after it, in 462d8a9: the tap FIFO and the alignment controller compare
+the row's successor with the frame height instead of the row with the
+frame height less one, which is the same in 12-bit arithmetic and takes a
+subtraction off the top's worst path (runs record, *Worst path*).
 
 ## Layout of the repository
 
@@ -104,38 +109,32 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
 
 ## Open items
 
-- The top is not signed off. Run 18 routed it to GDS with 0 detailed
-  routing violations, and its sign-off (without the DRC deck and the
-  function group) passes antennas, macros, routing, LVS, grid, power and
-  the level check. It misses setup (-0.350 ns), hold (-0.0005 ns), slew on
-  55 pins, clock pin slew on 4 pins and the IR drop of all three rails
-  (`signoff/pending`). Run 19 tried clamps at their pins and larger repair
-  margins together and crowded tap FIFO 1 into detours of several
-  millimetres (setup -11.263 ns), so the flow went back to run 18's
-  settings with run 19's clock column fix. Run 20 on those settings had not
-  finished its ECO, so the committed flow has no routed sign-off of its own.
-- The grid of the top misses 0.8% on every rail. VDD_AON falls from about
-  4 mV where each channel's strap meets the south band to 14 mV under the
-  middle of each partition, which points to the band's own horizontal
-  path. It has not been redesigned.
+- The top is not signed off. Run 22 misses the 1 ns edge on 6 pins, the
+  pins of two configuration nets to strip 2 (worst 1.675 ns at
+  `u_strip2/cfg_mod_min0[7]`). The ECO's global route, which redraws every
+  net, sent one of them 4.5 mm round a congested stretch of the north band
+  for a 757 um span, after the last repair. Runs 18, 19 and 22 tried three
+  different fixes, so the miss stands in `signoff/pending`.
+- The top's DRC deck and the function group (bench, coverage, mutants,
+  netlist simulation) have not been recorded on run 22. The partition's
+  recorded sign-off predates the RTL change of the top's modules, so the
+  level check fails until both levels are signed off again from one
+  checkout (`make signoff`).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
   buffers and ran over 20 minutes without finishing.
 - The top's ECO clears every signal wire and routes them all again (about
   30 minutes), since routing only the touched nets met congested guides.
+  That route is also where run 22's two slew misses came from.
 - Timing-driven placement stops in its buffering when fences are in place
   (RSZ-2008), so the top places by wire length.
 - The stricter antenna deck (`make antenna-strict`) gives 757 markers on
   run 14's top GDS, 637 of them over a ratio of 220 (131 on TopMetal2). It
-  has not run on run 18.
-- The top's TopMetal1 straps are cut where they meet the partitions' drops
-  in the bands, and the VSS drops have no via to the Metal1 rails
-  (design review G5).
-- Flat timing, the flat clock check, the netlist simulations, `make
-  ir-total`, `make clamp-check` and `make handoff` have not run on run 18;
-  their last figures are run 14's (flat setup -0.420 ns and skew 0.737 ns
-  at the slow corner).
+  has not run since.
+- The partition's VSS drops into the bands still have no via to the
+  Metal1 rails where they cross them (design review G5). The bands' rows
+  reach TopMetal2 through the stubs between the drops instead.
 - The sign-off simulations use the bench's own model of the two SRAM
   macros (`tb/hmg_sram_models.sv`), which injects the BIST fault of
   `+test=sram_fault` and checks that each mode's idle SRAM port stays
@@ -145,4 +144,6 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
   the floorplan enters the domains and the isolation strategy with the
   commands it takes, and `make clamp-check` compares the netlist with the
   UPF's whole isolation list.
+- `make ir-total`, `make clamp-check`, `make handoff` and the netlist
+  simulations have not run on run 22.
 - Release 1.0 has not been made.
