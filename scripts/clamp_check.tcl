@@ -441,8 +441,10 @@ foreach inst $partition_insts {
 if {$outputs == 0} { stop "the partitions have no outputs" }
 puts "clamp check: $outputs partition outputs, [llength $clamps] AND clamps, $diodes antenna diodes beside them"
 
-# The enable cone of each clamp may reach only the register and the test port, holds only buffers on the
-# register's own path, and must close the clamp after reset unless test mode opens it.
+# The enable cone of each clamp may reach only the register and the test port, holds only buffers and
+# inverters on the register's own path, and must close the clamp after reset unless test mode opens it.
+# The isolation register resets to asserted, and the kit's flops reset only to 0, so it stores the
+# complement and an inverter follows it.
 set expected {}
 foreach test {0 1} {
   foreach state {0 1} {
@@ -478,10 +480,11 @@ foreach id [lsort -integer [array names enable_of]] {
 set gates {}
 foreach name [lsort [array names cone]] {
   lassign $cone($name) inst sources
-  set kind [expr {[[liberty_cell $inst] is_buffer] ? "buffer" : "logic"}]
+  set cell [liberty_cell $inst]
+  set kind [expr {[$cell is_buffer] || [$cell is_inverter] ? "buffer" : "logic"}]
   incr cells($sources,$kind)
   if {$sources eq "register" && $kind ne "buffer"} {
-    fail "[plain $name] ([[$inst getMaster] getName]) lies between $register_name and the clamps, and is no buffer"
+    fail "[plain $name] ([[$inst getMaster] getName]) lies between $register_name and the clamps, and is neither buffer nor inverter"
   } elseif {$sources eq "port register" && $kind ne "buffer"} {
     lappend gates "[plain $name] ([[$inst getMaster] getName])"
   }
@@ -490,7 +493,7 @@ set counts {}
 foreach key {register,buffer {port register,buffer} port,buffer port,logic} {
   lappend counts [expr {[info exists cells($key)] ? $cells($key) : 0}]
 }
-puts [format "clamp check: enable cone of %d buffers from %s, %s joins at %s, then %d buffers to the clamps; %d buffers and %d other cells on the %s path" \
+puts [format "clamp check: enable cone of %d buffers or inverters from %s, %s joins at %s, then %d buffers to the clamps; %d buffers and %d other cells on the %s path" \
   [lindex $counts 0] $register_name $test_port [expr {[llength $gates] ? [join $gates {, }] : "no gate"}] [lindex $counts 1] \
   [lindex $counts 2] [lindex $counts 3] $test_port]
 

@@ -35,6 +35,8 @@ if {$strip eq "NULL"} { stop "no partition $strip_name" }
 set output [$strip findITerm $pin_name]
 if {$output eq "NULL" || [$output getNet] eq "NULL"} { stop "no connected pin $port" }
 set data_net [$output getNet]
+# the flow keeps every partition output's net from repair, and the damage must still reach it
+$data_net setDoNotTouch 0
 set clamp ""
 foreach iterm [$data_net getITerms] {
   if {[string match "u_clamp_*" [[$iterm getInst] getName]]} {
