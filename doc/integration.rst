@@ -28,6 +28,33 @@ Supplies
      - both domains
      - three on the north edge and three on the south edge
 
+Each rail's taps stand evenly along the TopMetal2 rail that carries them
+(block coordinates in um, as the grid script reports them in
+``build/jadraque_hmg/reports/supply_taps.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Rail
+     - Tap x positions
+   * - VDD_AON
+     - 16 um rail centred at y 1,236.32, below the north VSS rail
+     - 428.68, 1,276.44, 2,124.20, 2,971.96, 3,819.72, 4,667.48
+   * - VDD_MRG
+     - 17.5 um rail centred at y 9.75, along the south edge
+     - 560.68, 1,381.56, 2,202.44, 3,023.32, 3,844.20, 4,665.08
+   * - VSS
+     - 50 um rail centred at y 1,274.32 along the north edge, and a 36 um
+       strap centred at y 41.50 in the south band
+     - 852.56, 2,548.08 and 4,243.60 on each
+
+The VDD_AON and VSS rails run from x 4.8 um to 5,091.36 um and the VDD_MRG
+rail from 150.24 um to 5,075.52 um, so the VDD_AON rail, enclosed
+on TopMetal2 by the VSS rail to its north, is also reached at its west and
+east ends. The IR figures of the run table are for the block fed at
+exactly these points.
+
 The rail switch is outside the block. It must switch VDD_MRG only while
 ``pwr_off_ack`` is high, and raise ``pwr_good`` once the rail is within its
 operating range. TopMetal2 carries power only, so no signal of the chip
@@ -70,9 +97,9 @@ so they hold only when the neighbours' link registers are clocked at that
 same arrival. The neighbours must match it within 0.3 ns at every corner,
 which is the window that the block itself keeps between its port registers
 and their mean. The sign-off measured the mean arrival on the routed top
-(run 14 of the run table, with its own extraction; the register nearest
-the mean stands as the reference),
-from the block's clock pin:
+(run 22 of the run table, with its own extraction; the register nearest
+the mean stands as the reference), from the block's clock pin. The port
+registers of run 22 lie within 0.205 ns of each other.
 
 .. list-table::
    :header-rows: 1
@@ -81,14 +108,14 @@ from the block's clock pin:
      - ``clk`` (ns)
      - ``s_axi_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.884
-     - 2.737
+     - 2.913
+     - 2.950
    * - typical (1.2 V, 25 C)
-     - 1.851
-     - 1.774
+     - 1.867
+     - 1.879
    * - fast (1.32 V, -40 C)
-     - 1.272
-     - 1.249
+     - 1.280
+     - 1.310
 
 A neighbour's link registers, and the AXI4-Lite master's registers for
 ``s_axi_aclk``, are to be clocked within 0.3 ns of these at each corner.
