@@ -48,9 +48,9 @@ set supply_taps 6
 set switched_rail {1.0 18.5}
 set band_strap_width 12.0
 # TopMetal2 rails and straps of the top's grid (Specification, Power grid)
-set north_vss_rail 50.0
+set north_vss_rails {24.0 24.0}
 set north_aon_rail 16.0
-set south_vss_rail 36.0
+set south_vss_rails {15.0 15.0}
 set south_aon_rail 14.0
 # rails run the die's length side by side, so they keep the kit's wide-metal spacing
 set rail_spacing 5.0

@@ -87,7 +87,8 @@ proc gap_stubs {nets width clearance} {
 gap_stubs {VDD_AON VSS} $strap_width 3.0
 
 # TopMetal2 rails across the die that the taps feed: VSS along the north edge with VDD_AON below it, and
-# in the south band VSS and VDD_AON above the switched rail. Each is a supply pin.
+# in the south band VSS and VDD_AON above the switched rail. Each is a supply pin. VSS runs as two rails
+# side by side at each edge, since the kit asks for slits in TopMetal2 wider than 30 um (Slt.c.TM2).
 proc supply_rail {net y0 y1} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -96,14 +97,18 @@ proc supply_rail {net y0 y1} {
   odb::dbSBox_create [odb::dbSWire_create [$block findNet $net] ROUTED] [$tech findLayer TopMetal2] {*}$box STRIPE
   return $box
 }
-set top_edge [expr {[um [[$block getDieArea] yMax]] - 1.0}]
 set rail_pins {}
-lappend rail_pins VSS [supply_rail VSS [expr {$top_edge - $north_vss_rail}] $top_edge]
-set below [expr {$top_edge - $north_vss_rail - $rail_spacing}]
+set below [expr {[um [[$block getDieArea] yMax]] - 1.0}]
+foreach width $north_vss_rails {
+  lappend rail_pins VSS [supply_rail VSS [expr {$below - $width}] $below]
+  set below [expr {$below - $width - $rail_spacing}]
+}
 lappend rail_pins VDD_AON [supply_rail VDD_AON [expr {$below - $north_aon_rail}] $below]
 set above [expr {[lindex $switched_rail 1] + $rail_spacing}]
-lappend rail_pins VSS [supply_rail VSS $above [expr {$above + $south_vss_rail}]]
-set above [expr {$above + $south_vss_rail + $rail_spacing}]
+foreach width $south_vss_rails {
+  lappend rail_pins VSS [supply_rail VSS $above [expr {$above + $width}]]
+  set above [expr {$above + $width + $rail_spacing}]
+}
 lappend rail_pins VDD_AON [supply_rail VDD_AON $above [expr {$above + $south_aon_rail}]]
 
 # TopMetal2 straps over every supply pin of a partition, on the pin's own net and inside the outline.

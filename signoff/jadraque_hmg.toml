@@ -137,6 +137,6 @@ reason = "scan chains are stitched after global placement; scan_en and test_mode
 mode = "func"
 from_ns = 5817.2
 to_ns = 88493.0
-sources.VDD_AON = [["TopMetal2", 428.68, 1236.32], ["TopMetal2", 1276.44, 1236.32], ["TopMetal2", 2124.20, 1236.32], ["TopMetal2", 2971.96, 1236.32], ["TopMetal2", 3819.72, 1236.32], ["TopMetal2", 4667.48, 1236.32]]
+sources.VDD_AON = [["TopMetal2", 428.68, 1233.32], ["TopMetal2", 1276.44, 1233.32], ["TopMetal2", 2124.20, 1233.32], ["TopMetal2", 2971.96, 1233.32], ["TopMetal2", 3819.72, 1233.32], ["TopMetal2", 4667.48, 1233.32]]
 sources.VDD_MRG = [["TopMetal2", 560.68, 9.75], ["TopMetal2", 1381.56, 9.75], ["TopMetal2", 2202.44, 9.75], ["TopMetal2", 3023.32, 9.75], ["TopMetal2", 3844.20, 9.75], ["TopMetal2", 4665.08, 9.75]]
-sources.VSS = [["TopMetal2", 852.56, 1274.32], ["TopMetal2", 2548.08, 1274.32], ["TopMetal2", 4243.60, 1274.32], ["TopMetal2", 852.56, 41.50], ["TopMetal2", 2548.08, 41.50], ["TopMetal2", 4243.60, 41.50]]
+sources.VSS = [["TopMetal2", 852.56, 1287.32], ["TopMetal2", 2548.08, 1287.32], ["TopMetal2", 4243.60, 1287.32], ["TopMetal2", 852.56, 31.00], ["TopMetal2", 2548.08, 31.00], ["TopMetal2", 4243.60, 31.00]]
