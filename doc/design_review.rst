@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and who worked concrete cases through it. Each finding below was shown
+The specification was read before design work, apart from its writing,
+with concrete cases worked through it. Each finding below was shown
 with a failing case, and the specification was changed to fix it. A second
-reading of the plan against the requirements gave the findings S1 to S5.
+reading of the specification against the requirements gave the findings S1 to S5.
 The test column names the testbench run (``+test=NAME``) or the flow run
 that covers the finding.
 
@@ -208,12 +208,12 @@ Band split and FIFO pin order
 The bands of 139.86 um north and 83.16 um south and the FIFO die pins in
 the partitions' order (run 18) were read against the floorplan, clock
 trunk, scan enable tree, grid, sign-off configuration and constraints by a
-reader who had no part in the change. The reading found no serious fault:
+reading apart from the change's design. It found no serious fault:
 the partitions' outlines drive the regions, drops and scan trunks, the
 supply taps are unchanged, every one of the 264 data pins lies on the
 Metal2 grid in the partition's order on its own strip's edge, and the
 flow's setup exception on ``scan_out`` matches every mission mode's own
-false path. Three stale figures of this plan were corrected (the band
+false path. Three stale figures of the specification were corrected (the band
 straps of the grid, the tap FIFO's share of its segment and the band
 split's arithmetic). Two points stand:
 
@@ -249,8 +249,8 @@ Top grid and frame-end compare
 The top's grid as redrawn for the 0.8% budget (rails, south-band stubs and
 TopMetal2 straps over the partitions' pins) and the restated frame-end
 compare of the tap FIFO and alignment controller were read against the
-requirements, the partition's abstract and the grid script by a reader who
-had no part in them. The compare was found equal for every pair of 12-bit
+requirements, the partition's abstract and the grid script, apart from
+their design. The compare was found equal for every pair of 12-bit
 values, frame heights 0 and 1 included, and the script's arithmetic was
 recomputed row by row. The findings:
 

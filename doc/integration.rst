@@ -39,21 +39,21 @@ Each rail's taps stand evenly along the TopMetal2 rail that carries them
      - Rail
      - Tap x positions
    * - VDD_AON
-     - 16 um rail centred at y 1,236.32, below the north VSS rail
+     - 16 um rail centred at y 1,233.32, below the north VSS rails
      - 428.68, 1,276.44, 2,124.20, 2,971.96, 3,819.72, 4,667.48
    * - VDD_MRG
      - 17.5 um rail centred at y 9.75, along the south edge
      - 560.68, 1,381.56, 2,202.44, 3,023.32, 3,844.20, 4,665.08
    * - VSS
-     - 50 um rail centred at y 1,274.32 along the north edge, and a 36 um
-       strap centred at y 41.50 in the south band
+     - the northern of two 24 um rails along the north edge, centred at
+       y 1,287.32, and the southern of two 15 um rails in the south band,
+       centred at y 31.00
      - 852.56, 2,548.08 and 4,243.60 on each
 
 The VDD_AON and VSS rails run from x 4.8 um to 5,091.36 um and the VDD_MRG
 rail from 150.24 um to 5,075.52 um, so the VDD_AON rail, enclosed
-on TopMetal2 by the VSS rail to its north, is also reached at its west and
-east ends. The IR figures of the run table are for the block fed at
-exactly these points.
+on TopMetal2 by the VSS rails to its north, is also reached at its west and
+east ends. The block's IR figures are for the block fed at these points.
 
 The rail switch is outside the block. It must switch VDD_MRG only while
 ``pwr_off_ack`` is high, and raise ``pwr_good`` once the rail is within its
@@ -98,8 +98,8 @@ same arrival. The neighbours must match it within 0.3 ns at every corner,
 which is the window that the block itself keeps between its port registers
 and their mean. The sign-off measured the mean arrival on the routed top
 (run 22 of the run table, with its own extraction; the register nearest
-the mean stands as the reference), from the block's clock pin. The port
-registers of run 22 lie within 0.205 ns of each other.
+the mean stands as the reference), from the block's clock pin. In run 22 the
+port registers lie within 0.205 ns of their mean arrival.
 
 .. list-table::
    :header-rows: 1

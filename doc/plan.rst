@@ -560,26 +560,28 @@ TopMetal2.
      - rows of at most 38 um to a stub
      - under 0.1
    * - VSS along the north edge
-     - TopMetal2 rail of 50 um, taps 1,696 um apart
+     - two TopMetal2 rails of 24 um, taps 1,696 um apart
      - up to 70 mA a tap
-     - 4.3
+     - 4.5
    * - VSS along the south band
-     - TopMetal2 strap of 36 um, taps 1,696 um apart
+     - two TopMetal2 rails of 15 um, taps 1,696 um apart
      - up to 40 mA a tap
-     - 3.4
+     - 4.1
    * - VDD_AON along the north band
      - TopMetal2 rail of 16 um under the VSS rail, taps 848 um apart
      - about 5 mA a tap
      - 0.5
 
 From the south edge up, the south band holds the VDD_MRG rail (17.5 um,
-the VDD_MRG pin), a VSS strap of 36 um and a VDD_AON strap of 14 um, 5 um
-apart, the kit's spacing for wide metal. The north edge holds a VSS rail
-of 50 um with a VDD_AON rail of 16 um 5 um below it, and the rest of the north band, the west region and
+the VDD_MRG pin), two VSS rails of 15 um and a VDD_AON rail of 14 um, 5 um
+apart, the kit's spacing for wide metal. The north edge holds two VSS
+rails of 24 um with a VDD_AON rail of 16 um 5 um below them, and the rest of the north band, the west region and
 the east margin keep TopMetal2 straps of 12 um at a 40 um pitch. The six
 taps of each rail stand evenly along its rail: VDD_MRG's on the south
 rail, VDD_AON's on its north rail, and VSS's three on the north rail and
-three on the south strap.
+three on the southern of the south band's VSS rails. No TopMetal2 shape
+is wider than 24 um, since the kit asks for slits above 30 um
+(Slt.c.TM2), which a 50 um and a 36 um rail met in run 22.
 
 The partition's straps are 8 um wide, because the top feeds VDD_MRG from the
 south edge alone and the whole partition's current climbs them. Their via
@@ -610,9 +612,10 @@ G1 and G2), which feeds its VDD pins at their south ends. Run 15's
 partition sign-off measured 8.2 mV (0.68%) on VDD.
 
 Drawn alone on run 19's routed database, this grid gave 0.42% on VDD_AON,
-0.25% on VDD_MRG and 0.61% on VSS in the sign-off's own analysis, against
-1.04%, 1.24% and 0.95% with the former grid on the same placement (runs
-record, top grid).
+0.25% on VDD_MRG and 0.68% on VSS in the sign-off's own analysis, against
+1.04%, 1.24% and 0.95% with the former grid on the same placement (*The
+top's grid, and repair on the sign-off's extraction*, Top grid). Run 22,
+with single VSS rails of 50 and 36 um, measured 0.43%, 0.25% and 0.60%.
 
 Budgets
 -------

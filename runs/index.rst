@@ -243,7 +243,7 @@ deck on the GDS.
      - not run
      - 
    * - 22
-     - 17cf767 (flow of 462d8a9, reviewed grid)
+     - 17cf767 (flow of 462d8a9, corrected grid)
      - jadraque_hmg
      - routed, ECO on the sign-off's extraction, GDS, sign-off without DRC and function
      - +0.172

@@ -120,7 +120,7 @@ map before the next.
      - 0.25
      - 0.61
 
-A reading of the change by a reader who had no part in it then found the
+A reading of the change apart from its design then found the
 top's VDD_AON band straps reaching 3.4 to 6.4 um into every partition's
 west edge, since the partition's abstract blocks no TopMetal2 (design
 review, T2), and stub ends 1.0 um from the partition's TopMetal1 blockage
@@ -132,7 +132,7 @@ an outline.
 Run 22
 ------
 
-Run 21 (462d8a9) and run 22 (the same flow with the reviewed grid) placed
+Run 21 (462d8a9) and run 22 (the same flow with the grid as corrected after that reading) placed
 and routed alike: global route 0 overflow, 3.54 m, setup -0.063 ns and
 hold +0.066 ns on the scaled estimate. Run 21 was stopped in detailed
 routing, since its grid put VDD_AON over the partitions (T2). Run 22's ECO
@@ -174,11 +174,13 @@ buffers and 96 diodes, and routed clean.
      - 349.4
      - 349.1
 
-Slack, clocks, IR, antennas, macros, grid, routing, power, equivalence
-and LVS pass. The flat checks on run 22 with the partition of run 15 pass
+Antennas, macros, grid, routing, power, equivalence and LVS pass. Slack,
+clocks and IR meet their limits, and those three checks failed only on
+their pending rows, which that run showed were no longer needed and which
+were then removed. The flat checks on run 22 with the partition of run 15 pass
 too: ``make flat-timing`` gives setup +0.095 ns at the slow corner and
 hold +0.055 ns at the fast one in every mode, with clk to aclk at 7.142 ns
-(+3.302 and +1.589 ns setup), and ``make clock-check`` gives insertion
+(+3.302 ns setup, and aclk to clk +1.589 ns), and ``make clock-check`` gives insertion
 3.310 ns and skew 0.653 ns at the slow corner, 1.527 and 0.300 ns at the
 fast one.
 
@@ -196,3 +198,31 @@ Not run on run 22: the DRC deck and the function group in this record,
 the stricter antenna deck, and the netlist simulations. The level check
 failed because the partition's recorded sign-off predates the RTL change
 of the top's modules.
+
+Run 22, whole sign-off
+----------------------
+
+The whole ``signoff run`` on run 22 (2,475 s) gave SIGNOFF FAIL: bench,
+coverage (99.3% lines, 98.4% branches), mutants (28 of 30, 18 of 20 in
+control), netlist simulation (22 items), slack, clocks and IR pass, slew
+stays open on its 6 pins, the level check fails on the partition's
+recorded sign-off, which predates the RTL change, and the record check on
+figures that moved since the last recorded run. The DRC deck found two
+markers:
+
+::
+
+    fail rule/Slt.c.TM2: 2 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+         at (2548.08, 41.50) in jadraque_hmg, (2548.08, 1274.32) in jadraque_hmg
+
+These are the VSS rails of 50 and 36 um. Each is now two rails, 24 and
+24 um at the north edge and 15 and 15 um in the south band, 5 um apart.
+Drawn alone on run 19's routed database they give VSS 0.68% (was 0.61%),
+with VDD_AON and VDD_MRG unchanged. Run 23 rebuilds the top with them.
+
+On run 22, ``make clamp-check`` passes (104 partition outputs to 104 AND
+clamps, 161 clamp, register and enable cells on VDD_AON, no top cell or
+signal shape inside a partition) once the check lets an inverter follow
+the isolation register, which stores the complement since the kit's flops
+reset only to 0. ``make clamp-check-refuses`` refuses its seven damaged
+copies.

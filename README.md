@@ -30,9 +30,9 @@ and records.
 | Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, extracted, all modes; top +0.172 ns; flat over both levels +0.095 ns, every mode | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
 | Hold, fast corner | 50 ps uncertainty | partition +0.038 ns; top +0.048 ns; flat +0.055 ns | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
 | AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.302 ns setup, +0.166 ns hold; aclk to clk +1.589 ns, +0.653 ns, all at 7.142 ns (slow corner) | `make flat-timing`, run 22 |
-| Modes | func, off, shift, bist | all four timed at every stage and in both sign-offs; func and bist now hold the idle SRAM port's enable, so they time different SRAM ports | `make ci`; runs 14 and 15 |
+| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports (1,072 SRAM endpoints each); partition: func, shift and bist | top sign-off and `make flat-timing`, run 22; partition sign-off, run 15 |
 | Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (sign-off counts, no buffers or ties at the top) | partition sign-off, run 15; top sign-off, run 22 |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts) | partition sign-off, run 15; top sign-off, run 22 |
 | Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | `make checks`; partition sign-off, run 15 |
 | Channels | at most 40 um | 39.84 um | `make checks` |
 | Clock insertion | at most 5.1 ns, flat | 3.310 ns slow, 1.527 ns fast | `make clock-check`, run 22 |
@@ -40,11 +40,11 @@ and records.
 | Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36% (fed at its straps' ends); top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.60% | partition sign-off, run 15; top sign-off, run 22 |
 | Slew, slow corner | 1 ns | partition met; top 6 pins over on two configuration nets to strip 2, worst 1.675 ns (missed) | partition sign-off, run 15; top sign-off, run 22 |
 | Antennas | check_antennas clean | both levels pass | partition sign-off, run 15; top sign-off, run 22 |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top LVS clean (run 22), DRC 0 markers on run 14, not run on run 22 | partition sign-off, run 15; top sign-off, runs 14 and 22 |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top LVS clean, DRC 2 markers (Slt.c.TM2: VSS rails of 50 and 36 um, over the 30 um limit without slits; the grid now draws rails of at most 24 um) | partition sign-off, run 15; top sign-off, run 22 |
 | Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | partition sign-off, run 15; top sign-off, run 22 |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | all four pass on the final netlists | `make sims-final`, run 14 |
-| RTL coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | `signoff --only coverage`, 1949101 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30, 19 of 20 (the `hmg_march` compare mutant is now caught) | `signoff --only mutants` with `+test=sram_fault` |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | the sign-off's netlist simulations pass on the top (22 items); `make sims-final` passed on run 14 | top sign-off, run 22; `make sims-final`, run 14 |
+| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | top sign-off, run 22; partition sign-off, run 15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 27 of 30 with 1 set aside, 19 of 20 (the `hmg_march` compare mutant is caught) | top sign-off, run 22; partition sign-off, run 15 |
 
 **RTL freeze.** The RTL was frozen at commit 1949101. One change came
 after it, in 462d8a9: the tap FIFO and the alignment controller compare
@@ -115,11 +115,12 @@ flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
   net, sent one of them 4.5 mm round a congested stretch of the north band
   for a 757 um span, after the last repair. Runs 18, 19 and 22 tried three
   different fixes, so the miss stands in `signoff/pending`.
-- The top's DRC deck and the function group (bench, coverage, mutants,
-  netlist simulation) have not been recorded on run 22. The partition's
-  recorded sign-off predates the RTL change of the top's modules, so the
-  level check fails until both levels are signed off again from one
-  checkout (`make signoff`).
+- Run 22's whole top sign-off found 2 DRC markers (Slt.c.TM2), the VSS
+  rails of 50 and 36 um. The grid now draws them as two rails each, of 24
+  and 15 um (0.68% VSS when drawn on run 19's database); run 23 rebuilds
+  the top with it. The partition's recorded sign-off predates the RTL
+  change of the top's modules, so the level check fails until both levels
+  are signed off again from one checkout (`make signoff`).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
