@@ -226,3 +226,21 @@ signal shape inside a partition) once the check lets an inverter follow
 the isolation register, which stores the complement since the kit's flops
 reset only to 0. ``make clamp-check-refuses`` refuses its seven damaged
 copies.
+
+Clean checkout (b085771) and run 23
+-----------------------------------
+
+``make signoff`` from a clean clone of b085771 (build/ empty, 10,428 s)
+rebuilt both levels with the single-rail grid of run 22 and gave SIGNOFF
+PASS at hmg_strip with ``--record``, and SIGNOFF FAIL at jadraque_hmg: the
+same two Slt.c.TM2 markers and the six slew pins, the level check now
+passing on the new partition record. Its own checks passed flat timing in
+every mode and corner, ``make ir-total`` (at 1.25 times the full-rate
+power, VDD_MRG 1.166%, VSS 1.201%, VDD_AON 0.540% against 2%) and ``make
+clamp-check``. ``runs/signoff.csv`` holds that run's recorded figures.
+
+Run 23 (the split VSS rails of ddf2608) placed and routed as run 22
+(global route setup -0.063 ns, hold +0.066 ns). Its ECO read setup
++0.013 ns, hold +0.031 ns and 12 electrical misses on the sign-off's
+extraction. Its sign-off, with the DRC deck that would show the slit fix,
+had not run when this record was written.

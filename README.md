@@ -18,6 +18,11 @@ repair on the sign-off's extraction*. Its sign-off, run without the DRC
 deck and the function group, meets setup, hold, clock pins and the IR
 drop of every rail, and misses the 1 ns edge on 6 pins of two detoured
 configuration nets, which stand in `signoff/pending` after three attempts.
+Its whole sign-off also found two DRC markers on the VSS rails (Slt.c.TM2);
+the grid now splits them, and run 23 with that grid has no sign-off yet.
+`make signoff` from a clean checkout of b085771 gave SIGNOFF PASS at
+`hmg_strip` and SIGNOFF FAIL at `jadraque_hmg` (those markers and the slew
+pins), with flat timing, `make ir-total` and `make clamp-check` passing.
 Each figure below names the run that gave it; `runs/` holds the run table
 and records.
 
