@@ -13,7 +13,11 @@ package hmg_sram_fault_pkg;
   fault_t faults [$];
   int taken = 0;
 
-  // clock edges at which a macro saw the idle port enabled, against the modes' case analysis
+  // clock edges at which a macro saw the idle port enabled, against the modes' case analysis. They are
+  // counted once the bench has held reset for its first six AXI clocks (idle_port_counting). Before that,
+  // reset has been low since time 0 without an edge, so the registers keep the simulator's random start
+  // values until the first clock edge applies the reset, and the first edge can see either port enabled.
+  bit idle_port_counting = 1'b0;
   int idle_port_enables = 0;
   string first_idle_port_enable = "";
 
@@ -93,7 +97,8 @@ module hmg_sram_behaviour #(
   // The timing modes hold the idle port's memory enable low: A_BIST_MEN while A_BIST_EN is low (func),
   // A_MEN while it is high (bist).
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
-    if ((A_BIST_EN === 1'b0 && A_BIST_MEN === 1'b1) || (A_BIST_EN === 1'b1 && A_MEN === 1'b1)) begin
+    if (idle_port_counting &&
+        ((A_BIST_EN === 1'b0 && A_BIST_MEN === 1'b1) || (A_BIST_EN === 1'b1 && A_MEN === 1'b1))) begin
       if (idle_port_enables == 0)
         first_idle_port_enable = $sformatf("%m at %0.3f ns, A_BIST_EN %b", $realtime, A_BIST_EN);
       idle_port_enables++;

@@ -2464,6 +2464,7 @@ module jadraque_hmg_tb;
     s_axi_aresetn = 1'b0;
     repeat (6) @(posedge s_axi_aclk);
     checks_on = 1'b1;
+    hmg_sram_fault_pkg::idle_port_counting = 1'b1;
     repeat (2) @(posedge s_axi_aclk);
     settle();
     s_axi_aresetn = 1'b1;
