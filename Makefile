@@ -190,8 +190,8 @@ antenna-strict: $(BUILD)/jadraque_hmg/6_final.gds
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(BUILD)/antenna_strict/strict.drc
 	grep -q '"d" => diode, var =>' $(BUILD)/antenna_strict/strict.drc
 	grep -q 'area(d) > 0.16 ? 0 : area(' $(BUILD)/antenna_strict/strict.drc
-	klayout -b -r $(BUILD)/antenna_strict/strict.drc -rd input=$< -rd topcell=jadraque_hmg \
-	  -rd report=$(BUILD)/antenna_strict/antenna.lyrdb > $(BUILD)/antenna_strict/klayout.log 2>&1
+	klayout -b -r $(BUILD)/antenna_strict/strict.drc -rd input=$(abspath $<) -rd topcell=jadraque_hmg \
+	  -rd report=$(abspath $(BUILD))/antenna_strict/antenna.lyrdb > $(BUILD)/antenna_strict/klayout.log 2>&1
 	python3 scripts/antenna_strict.py $(BUILD)/antenna_strict/antenna.lyrdb $(BUILD)/antenna_strict/summary.txt
 
 # drop maps of every rail, from the whole sign-off runs' static IR analysis at the typical corner
