@@ -168,7 +168,7 @@ design, gave the findings G1 to G5.
        partition's own sign-off (G2), which leaves the top the rail and the
        drops. Wider straps were not taken: at 16 um the drops into the band
        leave no room between them for the top's straps.
-     - both sign-off runs' IR checks and ``make ir-total``
+     - run 24: both sign-off runs' IR checks and ``make ir-total``
    * - G2
      - Neither sign-off measured the climb: the partition was fed over its
        whole straps, and the top sinks each partition's current at the foot
@@ -184,7 +184,7 @@ design, gave the findings G1 to G5.
      - high
      - Both sign-offs average power over the bench's full-rate window
        (``power.from_ns``, ``power.to_ns`` from the bench's figures).
-     - ``make ir-total``
+     - run 24, ``make ir-total``
    * - G4
      - The east margin held a VSS strap and no VDD_AON strap, so the south
        band's east 1,230 um was fed from one channel.
@@ -292,7 +292,7 @@ recomputed row by row. The findings:
        abstract blocks on TopMetal1, against the 1.64 um spacing.
      - medium
      - The stubs stop 2 um short of the outline.
-     - run 22, sign-off DRC
+     - run 24, sign-off DRC (0 markers)
    * - T5
      - The rails run side by side for 5 mm at 4 um, where the kit's
        wide-metal rule asks for 5 um. A 200 um window at the south edge
@@ -302,4 +302,4 @@ recomputed row by row. The findings:
      - low
      - Rails 5 um apart, the density figure and the budget rows
        corrected.
-     - run 22, sign-off DRC
+     - run 24, sign-off DRC (0 markers)

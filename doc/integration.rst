@@ -97,9 +97,10 @@ so they hold only when the neighbours' link registers are clocked at that
 same arrival. The neighbours must match it within 0.3 ns at every corner,
 which is the window that the block itself keeps between its port registers
 and their mean. The sign-off measured the mean arrival on the routed top
-(run 22 of the run table, with its own extraction; the register nearest
-the mean stands as the reference), from the block's clock pin. In run 22 the
-port registers lie within 0.205 ns of their mean arrival.
+(run 24 of the run table, release 1.0, with its own extraction; the
+register nearest the mean stands as the reference), from the block's clock
+pin. In run 24 the port registers lie within 0.220 ns of their mean
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +109,14 @@ port registers lie within 0.205 ns of their mean arrival.
      - ``clk`` (ns)
      - ``s_axi_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.913
-     - 2.950
+     - 2.886
+     - 2.949
    * - typical (1.2 V, 25 C)
-     - 1.867
-     - 1.879
+     - 1.850
+     - 1.881
    * - fast (1.32 V, -40 C)
-     - 1.280
-     - 1.310
+     - 1.268
+     - 1.313
 
 A neighbour's link registers, and the AXI4-Lite master's registers for
 ``s_axi_aclk``, are to be clocked within 0.3 ns of these at each corner.
@@ -141,7 +142,10 @@ Each level is delivered as a folder of its own, ``hmg_strip`` for the
 partition and ``jadraque_hmg`` for the top. ``make handoff`` writes both
 into ``build/handoff/`` from the level's final database, the whole
 sign-off run of the level and the simulations of the final netlists.
-Nothing is rebuilt by it. In the table, LEVEL stands for the name of the
+Nothing is rebuilt by it. The hand-off of release 1.0 comes from commit
+119f864, built by ``make signoff`` from a clean clone (run 24), with 19
+files and the manifest for the partition and 22 and the manifest for
+the top. In the table, LEVEL stands for the name of the
 level and MODE for a mode of it.
 
 .. list-table::

@@ -252,6 +252,26 @@ deck on the GDS.
      - 0
      - not run
      - 554,490
+   * - 23
+     - ddf2608, and a clean clone of a4e6010
+     - jadraque_hmg
+     - split VSS rails; routed, ECO, GDS, whole sign-off (DRC 0 markers; the netlist simulation's start-up count failed)
+     - +0.013
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 554,395
+   * - 24
+     - 119f864 (release 1.0)
+     - both levels, the top's figures
+     - ``make signoff`` from a clean clone, then the release runs
+     - +0.013
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 554,395
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -260,6 +280,7 @@ to 10), *First routed top* (run 11), *Partition ECO with antenna
 rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
-on the sign-off's extraction* (runs 20 to 22). Sign-off figures of runs 8, 9,
+on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
+and 24). Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

@@ -17,16 +17,16 @@ hmg_strip,wire_length_um,1.15047e+06
 jadraque_hmg,bench_mpix_per_s,560.07
 jadraque_hmg,bench_workload_from_ns,5817.2
 jadraque_hmg,bench_workload_to_ns,88493
-jadraque_hmg,cell_area_um2,554492
+jadraque_hmg,cell_area_um2,554395
 jadraque_hmg,core_area_um2,6.53725e+06
 jadraque_hmg,die_area_um2,6.62664e+06
-jadraque_hmg,excepted_endpoints,2440
+jadraque_hmg,excepted_endpoints,2426
 jadraque_hmg,exceptions,18
-jadraque_hmg,hold_slack_ns,0.047798
+jadraque_hmg,hold_slack_ns,0.031134
 jadraque_hmg,max_delays_ns,17.142
 jadraque_hmg,period_ns,7.142
-jadraque_hmg,power_mw,349.087
-jadraque_hmg,setup_slack_ns,0.1724
+jadraque_hmg,power_mw,349.083
+jadraque_hmg,setup_slack_ns,0.012845
 jadraque_hmg,synth_cells,14710
-jadraque_hmg,timed_endpoints,49536
-jadraque_hmg,wire_length_um,3.02882e+06
+jadraque_hmg,timed_endpoints,49529
+jadraque_hmg,wire_length_um,3.03427e+06
