@@ -10,46 +10,41 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** The design is not signed off. The partition (`hmg_strip`) is
-signed off: its whole `signoff run` gives SIGNOFF PASS with every check
-passing (run 15, commit 5c9a1f3). The top (`jadraque_hmg`) is not. Its best
-routed result is run 22 (commit 17cf767), recorded in *The top's grid, and
-repair on the sign-off's extraction*. Its sign-off, run without the DRC
-deck and the function group, meets setup, hold, clock pins and the IR
-drop of every rail, and misses the 1 ns edge on 6 pins of two detoured
-configuration nets, which stand in `signoff/pending` after three attempts.
-Its whole sign-off also found two DRC markers on the VSS rails (Slt.c.TM2);
-the grid now splits them, and run 23 with that grid has no sign-off yet.
-`make signoff` from a clean checkout of b085771 gave SIGNOFF PASS at
-`hmg_strip` and SIGNOFF FAIL at `jadraque_hmg` (those markers and the slew
-pins), with flat timing, `make ir-total` and `make clamp-check` passing.
-Each figure below names the run that gave it; `runs/` holds the run table
-and records.
+**Status.** The design is not signed off. Release 1.0 is commit 119f864.
+`make signoff` from a clean checkout of that commit (run 24, build/ empty,
+10,126 s) gives SIGNOFF PASS at the partition (`hmg_strip`) and
+SIGNOFF OPEN at the top (`jadraque_hmg`), and the project's own checks
+pass. The top's one miss is the 1 ns edge on 11 pins at the slow corner,
+on three configuration nets to strip 2 that the ECO's rerouting
+detours round the congested north band, and on one clock gate enable.
+Runs 18, 19 and 22 tried three different fixes, so it stands in
+`signoff/pending`. The release runs (`signoff run --release`) give
+SIGNOFF PASS at the partition and SIGNOFF FAIL at the top, where an open
+item fails. The runs record *Release 1.0* gives the figures, the causes
+and what was left unchecked, and `runs/` holds the run table.
 
-![Routed partition: SRAMs at the edges and the island, standard cells in blue, fill in grey](runs/hmg_strip_final.png)
-
-![Top, cells coloured by unit: tap FIFOs blue, alignment yellow, output FIFOs and clamps green, register file red, power controller purple, BIST orange, clock buffers black](runs/jadraque_hmg_units.png)
+![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, extracted, all modes; top +0.172 ns; flat over both levels +0.095 ns, every mode | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.038 ns; top +0.048 ns; flat +0.055 ns | partition sign-off, run 15; top sign-off, run 22; `make flat-timing`, run 22 |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.302 ns setup, +0.166 ns hold; aclk to clk +1.589 ns, +0.653 ns, all at 7.142 ns (slow corner) | `make flat-timing`, run 22 |
-| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports (1,072 SRAM endpoints each); partition: func, shift and bist | top sign-off and `make flat-timing`, run 22; partition sign-off, run 15 |
-| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts) | partition sign-off, run 15; top sign-off, run 22 |
-| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | `make checks`; partition sign-off, run 15 |
-| Channels | at most 40 um | 39.84 um | `make checks` |
-| Clock insertion | at most 5.1 ns, flat | 3.310 ns slow, 1.527 ns fast | `make clock-check`, run 22 |
-| Clock skew | at most 0.7 ns, flat | 0.653 ns slow, 0.300 ns fast | `make clock-check`, run 22 |
-| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36% (fed at its straps' ends); top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.60% | partition sign-off, run 15; top sign-off, run 22 |
-| Slew, slow corner | 1 ns | partition met; top 6 pins over on two configuration nets to strip 2, worst 1.675 ns (missed) | partition sign-off, run 15; top sign-off, run 22 |
-| Antennas | check_antennas clean | both levels pass | partition sign-off, run 15; top sign-off, run 22 |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top LVS clean, DRC 2 markers (Slt.c.TM2: VSS rails of 50 and 36 um, over the 30 um limit without slits; the grid now draws rails of at most 24 um) | partition sign-off, run 15; top sign-off, run 22 |
-| Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | partition sign-off, run 15; top sign-off, run 22 |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | the sign-off's netlist simulations pass on the top (22 items); `make sims-final` passed on run 14 | top sign-off, run 22; `make sims-final`, run 14 |
-| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | top sign-off, run 22; partition sign-off, run 15 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 27 of 30 with 1 set aside, 19 of 20 (the `hmg_march` compare mutant is caught) | top sign-off, run 22; partition sign-off, run 15 |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, top +0.013 ns, both extracted, all modes; flat over both levels +0.040 ns, every mode | run 24: sign-off of each level, `make flat-timing` |
+| Hold, fast corner | 50 ps uncertainty | partition +0.038 ns, top +0.031 ns, flat +0.038 ns | run 24: sign-off of each level, `make flat-timing` |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.349 ns setup (slow), +0.084 ns hold (fast); aclk to clk +1.521 ns and +0.203 ns; every crossing timed at 7.142 ns | run 24, `make flat-timing` |
+| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports; partition: func, shift and bist | run 24 |
+| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | run 24, bench `+test=workload` |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts); 78,249 cells over both levels | run 24, sign-off |
+| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | run 24, `make checks` and sign-off goals |
+| Channels | at most 40 um | 39.84 um | run 24, `make checks` |
+| Clock insertion | at most 5.1 ns, flat | 3.308 ns slow, 1.535 ns fast | run 24, `make clock-check` |
+| Clock skew | at most 0.7 ns, flat | 0.681 ns slow, 0.324 ns fast | run 24, `make clock-check` |
+| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.67%; both levels at 1.25 times: VDD_MRG 1.166%, VSS 1.287%, VDD_AON 0.540% | run 24: sign-off of each level, `make ir-total` |
+| Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed) | run 24, sign-off |
+| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed, outside the sign-off) | run 24, sign-off; `make antenna-strict` on run 23 |
+| DRC, LVS | clean | both levels 0 markers, LVS clean | run 24, sign-off |
+| Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | run 24, sign-off |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 24 |
+| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 24, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 27 of 30 with 1 set aside, 19 of 20 (the `hmg_march` compare mutant is caught) | run 24, sign-off |
 
 **RTL freeze.** The RTL was frozen at commit 1949101. One change came
 after it, in 462d8a9: the tap FIFO and the alignment controller compare
@@ -112,44 +107,68 @@ Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
 flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
 
+## Release 1.0
+
+Release 1.0 is commit 119f864, and it is not signed off. From a clean
+clone of that commit (build/ empty), `make signoff` ran in 10,126 s
+(run 24). Once its two sign-off runs had ended, and while its own checks
+ran, `signoff run signoff/NAME.toml --release` ran at both levels on the
+same databases.
+
+| Level | `make signoff` | Release run | Time (s) |
+|---|---|---|---|
+| `hmg_strip` | SIGNOFF PASS | SIGNOFF PASS | 760 |
+| `jadraque_hmg` | SIGNOFF OPEN | SIGNOFF FAIL, electrical | 1,198 |
+
+The release bars fail any open item, so the top's release run fails on
+the pending slew and on nothing else. `make handoff` collected both
+levels' hand-off sets from that build, 19 files and a manifest for the
+partition and 22 and a manifest for the top. Its manifests name the tree
+dirty, since `make signoff`'s `--record` had rewritten
+`runs/signoff.csv` in the clone. That file is committed from there. The
+runs record *Release 1.0* holds the verdicts and figures.
+
 ## Open items
 
-- The top is not signed off. Run 22 misses the 1 ns edge on 6 pins, the
-  pins of two configuration nets to strip 2 (worst 1.675 ns at
-  `u_strip2/cfg_mod_min0[7]`). The ECO's global route, which redraws every
-  net, sent one of them 4.5 mm round a congested stretch of the north band
-  for a 757 um span, after the last repair. Runs 18, 19 and 22 tried three
-  different fixes, so the miss stands in `signoff/pending`.
-- Run 22's whole top sign-off found 2 DRC markers (Slt.c.TM2), the VSS
-  rails of 50 and 36 um. The grid now draws them as two rails each, of 24
-  and 15 um (0.68% VSS when drawn on run 19's database); run 23 rebuilds
-  the top with it. The partition's recorded sign-off predates the RTL
-  change of the top's modules, so the level check fails until both levels
-  are signed off again from one checkout (`make signoff`).
+- The top is not signed off. Run 24 misses the 1 ns edge on 11 pins at
+  the slow corner (worst 1.687 ns at `u_strip2/cfg_coef1[17]`), on three
+  configuration nets to strip 2 and one clock gate enable in tap FIFO 0.
+  The ECO redraws every net after its last repair, and its routing
+  detours the three nets round the congested north band, although 8x
+  buffers already drive them. The detour is not in the ECO's global
+  route, so it comes from detailed routing or the antenna rounds after
+  it. Runs 18, 19 and 22 tried three different fixes, so the miss stands
+  in `signoff/pending`. A repeater in each detour needs an incremental
+  route on the routed top, and that stops on DRT-1010 at wires that the
+  router itself wrote at the partition and port pins (runs record,
+  *Slew*).
+- The top's setup slack is +0.013 ns at the slow corner in its sign-off,
+  and its hold slack +0.031 ns at the fast corner. Both are met, with
+  little margin.
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
   buffers and ran over 20 minutes without finishing.
 - The top's ECO clears every signal wire and routes them all again (about
   30 minutes), since routing only the touched nets met congested guides.
-  That route is also where run 22's two slew misses came from.
+  That reroute is also where the slew misses come from.
+- The stricter antenna deck (`make antenna-strict`) gives 74 markers on
+  run 23's top GDS (the same flow and databases as run 24), 56 of them
+  over a ratio of 220, worst 426.5 on Metal3, all on the cumulative rule
+  Ant.b at gates just inside the partitions' edges. The sign-off's
+  antenna check passes. The markers have not been repaired.
 - Timing-driven placement stops in its buffering when fences are in place
   (RSZ-2008), so the top places by wire length.
-- The stricter antenna deck (`make antenna-strict`) gives 757 markers on
-  run 14's top GDS, 637 of them over a ratio of 220 (131 on TopMetal2). It
-  has not run since.
 - The partition's VSS drops into the bands still have no via to the
   Metal1 rails where they cross them (design review G5). The bands' rows
   reach TopMetal2 through the stubs between the drops instead.
 - The sign-off simulations use the bench's own model of the two SRAM
   macros (`tb/hmg_sram_models.sv`), which injects the BIST fault of
   `+test=sram_fault` and checks that each mode's idle SRAM port stays
-  disabled. It follows the kit's functional model and will not follow a
-  change to it; the netlist simulations of `make sims` use the kit's model.
+  disabled once reset has been applied. It follows the kit's functional
+  model and will not follow a change to it; the netlist simulations of
+  `make sims` use the kit's model.
 - OpenROAD's `read_upf` stops at the UPF's first command (`upf_version`), so
   the floorplan enters the domains and the isolation strategy with the
   commands it takes, and `make clamp-check` compares the netlist with the
   UPF's whole isolation list.
-- `make ir-total`, `make clamp-check`, `make handoff` and the netlist
-  simulations have not run on run 22.
-- Release 1.0 has not been made.
