@@ -94,7 +94,8 @@ a repair after routing does not reach these pins:
   stopped there.
 
 So no repair after routing reaches these pins while the ECO has to
-redraw every wire.
+redraw every wire. The gate enable in tap FIFO 0 is driven by a
+``sg13g2_nor3_2``, which has no larger size, and needs a buffer as well.
 
 A second probe reran run 23's ECO from its routed database with
 repeaters placed after the ECO's global route, on the route's own
@@ -103,8 +104,8 @@ their guides no detour, so the detour appears later, in detailed routing
 or in the antenna rounds that reroute nets after it. Repeaters on all 745
 pins over 0.6 ns of that estimate, in three rounds, made matters worse:
 228 electrical misses (worst 6.76 ns), setup -5.522 ns and hold
--0.040 ns on the ECO's extraction. The probe's script was not kept. The gate enable in tap FIFO 0 is driven by a
-``sg13g2_nor3_2``, which has no larger size, and needs a buffer as well.
+-0.040 ns on the ECO's extraction. Neither probe's script was
+kept.
 
 Strict antenna deck
 -------------------
@@ -186,8 +187,7 @@ in the same clone on run 24's databases, once both sign-off runs of
      - 1,198
 
 The top's release run fails on the electrical check alone, the 11 slew
-pins that the pending list names; every other check passes, with the
-same figures as the sign-off run of ``make signoff``. The partition's
+pins that the pending list names, and every other check passes. The partition's
 release run passes with its record check (29 checks).
 
 The clone lies outside the project's folder, so the sign-off's lock check
