@@ -6,41 +6,59 @@ set ::clock_tree_built 1
 final_block_views
 load_stage 7_cts
 
+set block [ord::get_db_block]
+set diodes 0
+proc place_diode {prefix net x y} {
+  global block antenna_diode diodes
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] ${prefix}_[incr diodes]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # a partition output's net is kept from repair, and the diode is the one cell that may join it
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+}
+
 # The partitions' abstracts carry no antenna figures, so nets across their edges get a diode at each
 # partition input and at each gate that a partition output drives.
 if {[llength $blocks]} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $antenna_diode]
-  set diodes 0
-  proc block_diode {net x y} {
-    global block diode_master diodes
-    set inst [odb::dbInst_create $block $diode_master block_diode_[incr diodes]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    # a partition output's net is kept from repair, and the diode is the one cell that may join it
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
-  }
   foreach name $partitions {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        block_diode $net $x $y
+        place_diode block_diode $net $x $y
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
             lassign [[$load getInst] getLocation] x y
-            block_diode $net $x $y
+            place_diode block_diode $net $x $y
           }
         }
       }
     }
   }
   puts "block diodes: $diodes"
+  global_connect
+  detailed_placement
+}
+
+# A level may put a diode beside every gate on an input port's net (the input buffer, or on a few nets hold
+# buffers and scan_en's fanout). A diode that the top puts outside the partition joins the net only above the
+# partition's own wiring, which is then left alone with the gate on the lower metals.
+if {[info exists port_diodes] && $port_diodes} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      place_diode port_diode $net $x $y
+    }
+  }
+  puts "port diodes: $diodes"
   global_connect
   detailed_placement
 }

@@ -11,3 +11,9 @@ set eco_setup_margin 0.35
 set eco_hold_margin 0.08
 # from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
 set max_wire_length 500
+# a diode at every input, since the top's diodes reach the gates inside only on the upper metals
+set port_diodes 1
+# Routing derates Metal3 and Metal5 less than placement did. With the input diodes, which legalisation put
+# about 58 um from their gates in the full rows under the north pins, the ECO's global route stopped with
+# 24 gcells there one to four tracks over on the horizontal layers (GRT-0116).
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05}
