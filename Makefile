@@ -22,7 +22,7 @@ include scripts/ir_total.mk
 include scripts/clamps.mk
 include scripts/handoff.mk
 
-.PHONY: signoff antenna-strict ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+.PHONY: signoff antenna-strict antenna-strict-refuses ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -173,11 +173,18 @@ views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).lef)
 
 # Both levels to GDS with their hand-off views, the whole sign-off of the partition and then of the top,
 # and the project's own checks on the final databases. Every step runs, and any failure fails the target.
+# The strict antenna deck runs beside the rest from the start, since it alone takes over half an hour.
 signoff: gds views
+	@mkdir -p $(BUILD)/antenna_strict
 	status=0; \
+	$(MAKE) --no-print-directory antenna-strict > $(BUILD)/antenna_strict/make.log 2>&1 & strict=$$!; \
 	signoff run signoff/hmg_strip.toml --record || status=1; \
 	signoff run signoff/jadraque_hmg.toml --record || status=1; \
-	for target in checks clock-check flat-timing sims-final ir-total clamp-check; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in checks clock-check flat-timing sims-final ir-total clamp-check antenna-strict-refuses; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	wait $$strict || status=1; \
+	cat $(BUILD)/antenna_strict/make.log; \
 	exit $$status
 
 # The kit's antenna deck counts a gate as protected when only a higher metal joins its driver's diffusion,
@@ -193,6 +200,28 @@ antenna-strict: $(BUILD)/jadraque_hmg/6_final.gds
 	klayout -b -r $(BUILD)/antenna_strict/strict.drc -rd input=$(abspath $<) -rd topcell=jadraque_hmg \
 	  -rd report=$(abspath $(BUILD))/antenna_strict/antenna.lyrdb > $(BUILD)/antenna_strict/klayout.log 2>&1
 	python3 scripts/antenna_strict.py $(BUILD)/antenna_strict/antenna.lyrdb $(BUILD)/antenna_strict/summary.txt
+
+# The strict summary must fail on one Ant.b marker at a ratio of 300 and on a missing report, and pass one
+# at 210.
+ANTENNA_REFUSES := $(BUILD)/antenna_strict_refuses
+antenna_report = printf '%s\n' '<?xml version="1.0" encoding="utf-8"?>' '<report-database>' \
+  ' <categories><category><name>Ant.b_Metal3</name></category></categories>' \
+  " <items><item><category>'Ant.b_Metal3'</category><cell>jadraque_hmg</cell><values>" \
+  '  <value>polygon: (3639.5,1151.675;3639.5,1152.095;3639.63,1152.095;3639.63,1151.675)</value>' \
+  '  <value>[\#sum_m1_m3] float: $(1)</value>' ' </values></item></items>' '</report-database>' > $(2)
+antenna-strict-refuses:
+	@mkdir -p $(ANTENNA_REFUSES)
+	$(call antenna_report,300,$(ANTENNA_REFUSES)/over.lyrdb)
+	if python3 scripts/antenna_strict.py $(ANTENNA_REFUSES)/over.lyrdb $(ANTENNA_REFUSES)/over.txt > $(ANTENNA_REFUSES)/over.log 2>&1; then \
+	  echo "the strict antenna summary passed a ratio of 300"; exit 1; fi
+	grep "ANTENNA STRICT FAIL: markers over 220" $(ANTENNA_REFUSES)/over.log
+	rm -f $(ANTENNA_REFUSES)/missing.lyrdb
+	if python3 scripts/antenna_strict.py $(ANTENNA_REFUSES)/missing.lyrdb $(ANTENNA_REFUSES)/missing.txt > $(ANTENNA_REFUSES)/missing.log 2>&1; then \
+	  echo "the strict antenna summary passed a missing report"; exit 1; fi
+	grep "ANTENNA STRICT FAIL: cannot read" $(ANTENNA_REFUSES)/missing.log
+	$(call antenna_report,210,$(ANTENNA_REFUSES)/under.lyrdb)
+	python3 scripts/antenna_strict.py $(ANTENNA_REFUSES)/under.lyrdb $(ANTENNA_REFUSES)/under.txt
+	grep -q "total 1 markers, 0 over 220" $(ANTENNA_REFUSES)/under.txt
 
 # drop maps of every rail, from the whole sign-off runs' static IR analysis at the typical corner
 ir-maps:
