@@ -22,7 +22,7 @@ include scripts/ir_total.mk
 include scripts/clamps.mk
 include scripts/handoff.mk
 
-.PHONY: signoff antenna-strict antenna-strict-refuses ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
+.PHONY: signoff antenna-strict antenna-strict-refuses eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -48,7 +48,7 @@ KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place) $$(foreach block,$(2),$$(KEY_$$(
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
 KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
 KEY_$(1)_route := $$(call hash,$$(KEY_$(1)_grt),flow/route.tcl flow/route_$(1).tcl)
-KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl)
+KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl flow/extract.tcl)
 KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_eco),flow/finish.tcl)
 KEY_$(1)_gds := $$(call hash,$$(KEY_$(1)_finish),flow/stream.py)
 KEY_$(1)_handoff := $$(call hash,$$(KEY_$(1)_finish),flow/views.tcl constraints/$(1)/*.sdc)
@@ -170,6 +170,12 @@ route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_route.odb)
 finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/reports/final.done)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).lef)
+
+# untouched nets whose wiring the top's incremental ECO changed, against the gcells of the nets it touched
+ECO_DIR := $(BUILD)/jadraque_hmg
+eco-wire-diff: $(ECO_DIR)/6_final.odb
+	python3 scripts/wire_diff.py $(ECO_DIR)/9_route.def $(ECO_DIR)/6_final.def $(ECO_DIR)/reports/eco_touched.txt \
+	  $(ECO_DIR)/reports/eco_touched_guides.txt $(ECO_DIR)/reports/eco_wire_diff.txt
 
 # Both levels to GDS with their hand-off views, the whole sign-off of the partition and then of the top,
 # and the project's own checks on the final databases. Every step runs, and any failure fails the target.

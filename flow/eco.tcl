@@ -40,8 +40,21 @@ proc extract_routing {spef} {
   }
 }
 
-define_process_corner -ext_model_index 0 nominal
-extract_routing $build/9_route.spef
+# An incremental ECO reads parasitics extracted in a session of its own, since extraction rewrites the
+# routed wires in memory. Wires read back after it carried non-orthogonal jogs at pins (DRT-1010) and lost
+# the router's patches, and the detailed router then found 311,458 violations in its first iteration.
+set incremental [expr {[info exists eco_reroute] && $eco_reroute eq "incremental"}]
+proc extract_apart {stage} {
+  global build reports
+  exec env STAGE=$stage openroad -no_init -no_splash -exit flow/extract.tcl > $reports/extract_$stage.log 2>@1
+  foreach {corner scale} $::eco_corner_cap { read_spef -corner $corner $build/${stage}_$corner.spef }
+}
+if {$incremental} {
+  extract_apart 9_route
+} else {
+  define_process_corner -ext_model_index 0 nominal
+  extract_routing $build/9_route.spef
+}
 
 proc report_state {label} {
   hold_scan_off
@@ -66,6 +79,17 @@ if {[info exists eco_repair] && !$eco_repair} {
 }
 
 remove_fillers
+if {$incremental} {
+  write_def $build/9_route.def
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 # the top's clock branches meet the partitions' registers again on the extracted clock tree
 if {$clock_trunk} {
   source flow/clock_balance.tcl
@@ -78,7 +102,7 @@ if {$clock_trunk} {
 # net's guides missed a pin (RSZ-0074). Every net is then routed globally again. Setup repair only sizes
 # cells, since its buffer moves crashed the tool in the global router (signal 11 in getPinGridPositions),
 # and without an incremental global route so did sizing (signal 11 in addDirtyNet).
-global_route -start_incremental
+if {!$incremental} { global_route -start_incremental }
 # A level may size up the driver of every net whose extracted edge reaches eco_slew_sizing (ns) at an input
 # pin, to the smallest drive of the same function with four times the strength, or else the strongest. Global routing's repair
 # sees the estimate, on which run 18's top had 2 pins over 0.85 ns, where sign-off found 55 over 1 ns.
@@ -99,6 +123,7 @@ proc next_drive {master} {
 }
 if {[info exists eco_slew_sizing]} {
   set sized 0
+  set buffered 0
   set drivers {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $eco_slew_sizing} continue
@@ -107,24 +132,81 @@ if {[info exists eco_slew_sizing]} {
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $drivers [$inst getName]]} continue
+    if {[string match eco_slew_* [$inst getName]]} continue
     set net [[$inst findITerm [get_property $driver lib_pin_name]] getNet]
     if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
     set bigger [next_drive [[$inst getMaster] getName]]
+    if {$bigger eq "" && $incremental} {
+      # the largest of its kind drives a buffer beside it
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $eco_slew_buffer -net [$net getName] -location [list [um $x] [um $y]] \
+        -buffer_name eco_slew_[$net getName] -net_name eco_slew_[$net getName]
+      dict set drivers [$inst getName] buffered
+      incr buffered
+      continue
+    }
     if {$bigger eq ""} continue
     dict set drivers [$inst getName] $bigger
     replace_cell $cell $bigger
     incr sized
   }
   puts "eco: $sized drivers sized up for edges over $eco_slew_sizing ns"
+  if {$incremental} { puts "eco: $buffered nets buffered after a driver of the largest size" }
 }
 hold_scan_off
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   {*}$setup_repair_options
 free_scan
 repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+
+# Only new and resized cells move, and only the nets on cells that changed lose their wires.
+if {$incremental} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue
+    if {[lindex [dict get $placed [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  set rewired 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+  puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched, $rewired wires removed"
+  set file [open $reports/eco_touched.txt w]
+  puts $file [join [lsort [dict keys $touched]] \n]
+  close $file
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  set file [open $reports/eco_touched_guides.txt w]
+  dict for {name net} $touched {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  close $file
+} else {
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+}
 
 # Every signal wire goes and the router draws them all again along new guides. A level may clear the wires
 # ahead of the new global route: on the top, whose nets otherwise stood both as wires and as routes, that
@@ -144,15 +226,17 @@ proc clear_signal_wires {} {
 }
 set clear_first [expr {[info exists eco_reroute] && $eco_reroute eq "clear_first"}]
 if {$clear_first} { clear_signal_wires }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {!$incremental} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt
 }
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt
 global_connect
-if {!$clear_first} { clear_signal_wires }
+if {!$clear_first && !$incremental} { clear_signal_wires }
 
 # antennas on the new guides, once the old wires are gone
-if {$antenna_repair} {
+if {$antenna_repair && !$incremental} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -diode_only
   global_connect
 }
@@ -173,7 +257,20 @@ if {$antenna_repair} {
     puts "eco: antenna round $round, $violators nets over"
     if {!$violators} break
     remove_fillers
+    set existing {}
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
     repair_antennas $antenna_diode -iterations 5 -ratio_margin 10 -diode_only
+    # nets that take a diode are rerouted, so they count as touched
+    if {$incremental} {
+      set file [open $reports/eco_touched.txt a]
+      foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { puts $file [[$iterm getNet] getName] }
+        }
+      }
+      close $file
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -184,5 +281,9 @@ if {$antenna_repair} {
 # saved ahead of extraction, which drops the router's patches
 save_stage 9_eco
 
-extract_routing $build/9_eco.spef
+if {$incremental} {
+  extract_apart 9_eco
+} else {
+  extract_routing $build/9_eco.spef
+}
 report_state after

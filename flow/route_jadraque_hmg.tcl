@@ -15,10 +15,11 @@ set eco_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 
 set eco_corner_cap {slow 1.12 fast 0.88}
 # drivers of edges over 0.85 ns on that extraction are sized up, 15% under the limit for the final reroute
 set eco_slew_sizing 0.85
-# The ECO clears every signal wire before its global route (see flow/eco.tcl). Redrawing every net after
-# the repairs stalled the router on run 13's congested placement for over half an hour at 88 violations;
-# run 18's placement routed clean in 8 iterations.
-set eco_reroute clear_first
+# The ECO reroutes only the nets on cells that it adds, resizes or moves. Clearing every signal wire and
+# routing all 20,614 nets again (runs 18 to 24) detoured three configuration nets to strip 2 by about
+# 4.8 mm, which the route before the ECO had drawn under the slew limit.
+set eco_reroute incremental
+set eco_slew_buffer sg13g2_buf_8
 # The top keeps 1,000 um, not the 500 um of the 1 ns edge (Specification, Wire length): at 500 um the new
 # buffers' incremental global route stopped on congestion along the north band (GRT-0232).
 set max_wire_length 1000
