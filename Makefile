@@ -331,22 +331,28 @@ runs/jadraque_hmg_units.png: $(BUILD)/jadraque_hmg/6_final.odb scripts/layout_bo
 
 pictures: runs/hmg_strip_placed.png runs/jadraque_hmg_placed.png runs/hmg_strip_final.png runs/jadraque_hmg_final.png runs/jadraque_hmg_units.png
 
-# guides against detailed wires of the configuration nets in the top's slew report; a trial ECO's database
-# may be added as DETOUR_TRIAL
+# guides against detailed wires of the configuration nets over DETOUR_FLOOR at the slow corner, from the
+# sign-off's slew report and a timing of the final database below its limit; a trial ECO's database may be
+# added as DETOUR_TRIAL
 DETOUR_ROUTE ?= $(BUILD)/jadraque_hmg/9_route.odb
 DETOUR_ECO ?= $(BUILD)/jadraque_hmg/9_eco.odb
 DETOUR_TRIAL ?=
 DETOUR_SLEW ?= $(BUILD)/signoff/jadraque_hmg/timing/func/slow_1p08V_125C/max_slew.rpt
+DETOUR_FINAL ?= $(BUILD)/jadraque_hmg/6_final.odb
+DETOUR_SPEF ?= $(BUILD)/signoff/jadraque_hmg/parasitics/slow_1p08V_125C.spef
 DETOUR_FLOOR ?= 0.85
 DETOUR_PIN ?= u_strip2/cfg_coef1[17]
 DETOUR_WORK ?= build/detour_study
 detour_databases = route=$(DETOUR_ROUTE) eco=$(DETOUR_ECO) $(if $(DETOUR_TRIAL),trial=$(DETOUR_TRIAL))
-detour-study: scripts/net_detour.tcl scripts/detour_picture.py scripts/detour_study.py
+detour-study: scripts/cfg_slew.tcl scripts/net_detour.tcl scripts/detour_picture.py scripts/detour_study.py
 	@mkdir -p $(DETOUR_WORK)
+	env LEVEL=jadraque_hmg BUILD=$(BUILD)/jadraque_hmg THREADS=4 ODB=$(DETOUR_FINAL) SPEF=$(DETOUR_SPEF) \
+	  SLEW_FLOOR=$(DETOUR_FLOOR) OUT=$(DETOUR_WORK)/slew.tsv $(OPENROAD) scripts/cfg_slew.tcl > $(DETOUR_WORK)/slew.log 2>&1 \
+	  || { tail -20 $(DETOUR_WORK)/slew.log; exit 1; }
 	for pair in $(detour_databases); do \
 	  name=$${pair%%=*}; \
 	  env LEVEL=jadraque_hmg BUILD=$(BUILD)/jadraque_hmg THREADS=4 ODB=$${pair#*=} DATABASE=$$name \
-	    SLEW_REPORT=$(DETOUR_SLEW) SLEW_FLOOR=$(DETOUR_FLOOR) OUT=$(DETOUR_WORK)/$$name \
+	    SLEW_REPORT=$(DETOUR_SLEW) SLEW_TABLE=$(DETOUR_WORK)/slew.tsv SLEW_FLOOR=$(DETOUR_FLOOR) OUT=$(DETOUR_WORK)/$$name \
 	    $$([ $$name = eco ] && echo MAP=$(DETOUR_WORK)/eco.map) \
 	    $(OPENROAD) scripts/net_detour.tcl > $(DETOUR_WORK)/$$name.log 2>&1 || { tail -20 $(DETOUR_WORK)/$$name.log; exit 1; }; \
 	  if grep -q "FLOW FAIL" $(DETOUR_WORK)/$$name.log; then exit 1; fi; \
@@ -354,6 +360,7 @@ detour-study: scripts/net_detour.tcl scripts/detour_picture.py scripts/detour_st
 	$(PYTHON_EXE) scripts/detour_picture.py $(DETOUR_WORK)/eco.map $(DETOUR_WORK)/eco.shapes $(DETOUR_WORK)/route.shapes \
 	  '$(DETOUR_PIN)' runs/jadraque_hmg_detour.png 1400 $(DETOUR_WORK)/band.tsv
 	$(PYTHON_EXE) scripts/detour_study.py runs/detour_study.rst runs/jadraque_hmg_detour.png $(DETOUR_FLOOR) $(DETOUR_WORK)/band.tsv \
+	  $(DETOUR_SLEW) $(DETOUR_WORK)/slew.tsv \
 	  $(foreach pair,$(detour_databases),$(DETOUR_WORK)/$(firstword $(subst =, ,$(pair))).tsv)
 
 # each flow check fails once on a damaged copy of the placed partition: a constraint that matches

@@ -1,13 +1,27 @@
 import csv
 import os
+import re
 import sys
 import textwrap
 
-rst_file, picture, floor, band_file, *tables = sys.argv[1:]
+rst_file, picture, floor, band_file, report_file, table_file, *tables = sys.argv[1:]
 floor = float(floor)
-if not os.path.exists(band_file):
-    sys.exit(f"cannot read {band_file}")
+for path in (band_file, report_file, table_file):
+    if not os.path.exists(path):
+        sys.exit(f"cannot read {path}")
 band = dict(line.split() for line in open(band_file))
+
+# the timing below the limit must give the report's own figures at the report's pins
+reported = {}
+for line in open(report_file):
+    match = re.match(r"^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+", line)
+    if match:
+        reported[match.group(1)] = float(match.group(2))
+timed = {pin: float(slew) for pin, net, slew in (line.split("\t") for line in open(table_file))}
+missing = [pin for pin in reported if pin not in timed]
+if not reported or missing:
+    sys.exit(f"{table_file} lacks the report's pins {missing}")
+difference = max(abs(timed[pin] - slew) for pin, slew in reported.items())
 
 titles = {
     "route": "run 24 main route (9_route.odb)",
@@ -26,6 +40,10 @@ for path in tables:
     if not found:
         sys.exit(f"{path}: no nets")
     databases.append((found[0]["database"], found))
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 def box(text):
@@ -62,34 +80,40 @@ add("=========================")
 add("")
 add("The configuration buses (``cfg_*``) cross the top along the north band on Metal3 and Metal5 and enter each")
 add("partition at its north edge (y 1160.46 um). In run 24 the sign-off's slow corner")
-add(f"(``timing/func/slow_1p08V_125C/max_slew.rpt``) found the configuration nets below over {floor:g} ns. The report")
-add("lists only pins over the 1 ns limit, so a configuration net between that floor and the limit does not appear")
-add("in it. The other two pins of the report are the clock gate enable in tap FIFO 0, which is no configuration net.")
+add("(``timing/func/slow_1p08V_125C/max_slew.rpt``) found three configuration nets into ``u_strip2`` over the")
+add("1 ns limit. The report lists only pins over the limit, so run 24's final database (6_final.odb) was timed")
+add("again in the func mode with the sign-off's slow extraction, which gives the report's figures at its")
+agreement = "exactly" if difference < 5e-7 else f"to within {difference:.6f} ns"
+add(f"{len(reported)} pins {agreement}. The configuration nets with a pin over {floor:g} ns")
+add("are listed below, with the worst pin of each net. The report's other two pins are the clock gate enable in")
+add("tap FIFO 0, which is no configuration net.")
 add("")
 
 first = databases[0][1]
 add(".. list-table::")
 add("   :header-rows: 1")
 add("")
-add("   * - Partition pin")
+add("   * - Partition pin or net")
 add("     - Net")
 add("     - Driver")
-add("     - Worst slew on the net (ns)")
+add("     - Worst slew (ns)")
+add("     - Found by")
 for row in first:
-    add(f"   * - ``{row['partition_pin']}``")
-    add(f"     - {row['net']}")
     cells = []
     for database, found in databases:
-        other = next(item for item in found if item["partition_pin"] == row["partition_pin"])
+        other = next(item for item in found if item["key"] == row["key"])
         cells.append(f"{other['driver_cell']} in {short[database]}")
-    add(f"     - {row['driver']} ({', '.join(cells)})")
+    add(f"   * - ``{plain(row['key'])}``")
+    add(f"     - {plain(row['net'])}")
+    add(f"     - {plain(row['driver'])} ({', '.join(cells)})")
     add(f"     - {row['slew_ns']}")
+    add(f"     - {'sign-off report' if row['slew_source'] == 'signoff' else 'timing of 6_final.odb'}")
 add("")
 
 add("Guides and wires")
 add("----------------")
 add("")
-add("Each net is found in each database by its partition pin. Guide length is the sum over the net's guide boxes")
+add("Each net is found in each database by its partition pin, or by its name where it has none. Guide length is the sum over the net's guide boxes")
 add("of each box's length less its width, which is the global route that the box carries, and the guide box")
 add("bounds every guide box. Wire length is the centre-line length of the detailed wire. A wire shape is outside")
 add("its guide where no guide box of any layer covers its centre line, and the first such shape is the one")
@@ -116,7 +140,7 @@ for database, found in databases:
             x, y = (float(number) for number in row["leave_point"].split())
             leave = (f"{layer} {box_cell(' '.join(numbers))}, leaving at ({x:.1f}, {y:.1f}) after "
                      f"{float(row['leave_after_um']):.1f} um")
-        add(f"   * - {row['net']}")
+        add(f"   * - {plain(row['net'])}")
         add(f"     - {box_cell(row['terminal_box'])}")
         add(f"     - {float(row['guide_um']):.1f}")
         add(f"     - {box_cell(row['guide_box'])}")
@@ -141,27 +165,37 @@ add("     - Terminals' half perimeter (um)")
 for database, found in databases:
     add(f"     - {titles[database][0].upper() + titles[database][1:]}")
 for index, row in enumerate(first):
-    add(f"   * - {row['net']}")
+    add(f"   * - {plain(row['net'])}")
     add(f"     - {half_perimeter(row['terminal_box']):.1f}")
     for database, found in databases:
-        other = next(item for item in found if item["partition_pin"] == row["partition_pin"])
+        other = next(item for item in found if item["key"] == row["key"])
         add(f"     - {verdict(other)}, guide {float(other['guide_um']):.0f} um, wire {float(other['wire_um']):.0f} um")
 add("")
 
-verdicts = {database: {verdict(row) for row in found} for database, found in databases}
+def names(rows):
+    found = [plain(row["net"]) for row in rows]
+    return found[0] if len(found) == 1 else ", ".join(found[:-1]) + " and " + found[-1]
+
+
 for database, found in databases:
-    kinds = verdicts[database]
-    if kinds == {"no detour"}:
-        add(f"In the {titles[database]} no net is detoured, and each wire stays within a guide that runs straight"
-            " along the north band.")
-    elif kinds == {"global router"}:
-        lowest = min(box(row["guide_box"])[1] for row in found)
-        add(f"In the {titles[database]} every net is detoured by the global router. The guides already reach down"
-            f" to y {lowest:.1f} um, through the channels beside ``u_strip2`` and along the south band, and the"
-            " detailed wire follows them to within a gcell.")
-    else:
-        summary = ", ".join(f"{row['net']} {verdict(row)}" for row in found)
-        add(f"In the {titles[database]} the nets read as follows: {summary}.")
+    groups = {kind: [row for row in found if verdict(row) == kind]
+              for kind in ("global router", "detailed router", "no detour")}
+    sentences = []
+    if groups["global router"]:
+        lowest = min(box(row["guide_box"])[1] for row in groups["global router"])
+        sentences.append(f"{names(groups['global router'])} are detoured by the global router. Their guides already"
+                         f" reach down to y {lowest:.1f} um, through the channels and along the south band, and the"
+                         " detailed wire follows them to within a gcell.")
+    if groups["detailed router"]:
+        sentences.append(f"{names(groups['detailed router'])} leave a shorter guide in detailed routing.")
+    if groups["no detour"]:
+        if len(groups["no detour"]) < len(found):
+            sentences.append("the other nets stay within a straight guide, under twice their terminals' half perimeter.")
+        else:
+            sentences.append("every net stays within a straight guide, under twice its terminals' half perimeter.")
+    sentences[0] = f"In the {titles[database]}, {sentences[0]}"
+    sentences[1:] = [sentence[0].upper() + sentence[1:] for sentence in sentences[1:]]
+    add(" ".join(sentences))
     add("")
 
 worst = float(band["route_worst"])
@@ -183,11 +217,17 @@ add("   (9_eco.odb). The partitions' abstracts are left out of the capacity, and
 add("   these layers.")
 add("")
 
+# prose lines are joined into paragraphs and wrapped again
 text = []
-for line in lines:
-    if len(line) > 110 and line[0] not in " .=-":
-        text.extend(textwrap.wrap(line, 110))
-    else:
-        text.append(line)
+paragraph = []
+for line in lines + [""]:
+    if line and line[0] not in " .=-*" and not line.startswith("   "):
+        paragraph.append(line)
+        continue
+    if paragraph:
+        text.extend(textwrap.wrap(" ".join(paragraph), 110))
+        paragraph = []
+    text.append(line)
+text.pop()
 with open(rst_file, "w") as file:
-    file.write("\n".join(text) + "\n")
+    file.write("\n".join(text).rstrip("\n") + "\n")

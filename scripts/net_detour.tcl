@@ -8,15 +8,20 @@ set block [ord::get_db_block]
 set database $::env(DATABASE)
 set floor $::env(SLEW_FLOOR)
 
-# pins of the sign-off's slew report over the floor
-if {![file readable $::env(SLEW_REPORT)]} { fail "cannot read $::env(SLEW_REPORT)" }
-set file [open $::env(SLEW_REPORT)]
-set slews {}
-foreach line [split [read $file] \n] {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit slew]} continue
-  if {$slew > $floor} { dict set slews $pin $slew }
+# pins over the floor: the sign-off's report, then a table of the same corner that goes below its limit
+proc read_slews {path pattern source} {
+  global slews floor
+  if {![file readable $path]} { fail "cannot read $path" }
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {![regexp $pattern $line -> pin slew] || $slew <= $floor || [dict exists $slews $pin]} continue
+    dict set slews $pin [list $slew $source]
+  }
+  close $file
 }
-close $file
+set slews {}
+read_slews $::env(SLEW_REPORT) {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} signoff
+if {[info exists ::env(SLEW_TABLE)]} { read_slews $::env(SLEW_TABLE) {^(\S+)\t\S+\t([0-9.]+)$} table }
 if {![dict size $slews]} { fail "no pins over $floor ns in $::env(SLEW_REPORT)" }
 
 proc find_iterm {pin} {
@@ -28,18 +33,24 @@ proc find_iterm {pin} {
 
 proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
-# configuration nets into a partition, named by their partition pin, which the ECO keeps
+# Configuration nets are named by their partition pin where they have one, since the ECO keeps those, and
+# otherwise by the register's net name.
 set studied {}
-dict for {pin slew} $slews {
+dict for {pin figure} $slews {
   set iterm [find_iterm $pin]
   if {$iterm eq "NULL"} continue
   set net [$iterm getNet]
   if {$net eq "NULL"} continue
+  set key ""
   foreach other [$net getITerms] {
     if {[[[$other getInst] getMaster] isBlock] && [string match cfg_* [[$other getMTerm] getName]]} {
       set key [pin_name $other]
-      if {![dict exists $studied $key] || [dict get $studied $key] < $slew} { dict set studied $key $slew }
     }
+  }
+  if {$key eq "" && [string match cfg_* [$net getName]]} { set key [$net getName] }
+  if {$key eq ""} continue
+  if {![dict exists $studied $key] || [lindex [dict get $studied $key] 0] < [lindex $figure 0]} {
+    dict set studied $key $figure
   }
 }
 if {![dict size $studied]} { fail "no configuration net among the pins over $floor ns" }
@@ -111,11 +122,22 @@ proc wire_segments {net} {
 
 set out [open $::env(OUT).tsv w]
 set shapes [open $::env(OUT).shapes w]
-puts $out [join {database partition_pin net driver driver_cell slew_ns terminal_box guide_um guide_box \
+puts $out [join {database key net driver driver_cell slew_ns slew_source terminal_box guide_um guide_box \
   wire_um Metal1_um Metal2_um Metal3_um Metal4_um Metal5_um TopMetal1_um outside_um leave_point leave_segment leave_after_um} \t]
 
-dict for {key slew} $studied {
-  set net [[find_iterm $key] getNet]
+proc find_net {key} {
+  if {[string match */* $key]} {
+    set iterm [find_iterm $key]
+    if {$iterm eq "NULL"} { return NULL }
+    return [$iterm getNet]
+  }
+  return [$::block findNet $key]
+}
+
+dict for {key figure} $studied {
+  lassign $figure slew source
+  set net [find_net $key]
+  if {$net eq "NULL"} { fail "no net at $key in $database" }
   set name [$net getName]
 
   # terminals
@@ -234,7 +256,7 @@ dict for {key slew} $studied {
   set leave_after [expr {$leave_after == Inf ? "-" : [microns $leave_after]}]
 
   set master [[[$driver getInst] getMaster] getName]
-  set row [list $database $key $name [pin_name $driver] $master [format %.3f $slew] $terminal_box \
+  set row [list $database $key $name [pin_name $driver] $master [format %.3f $slew] $source $terminal_box \
     [microns $guide_length] $guide_box [microns $total]]
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} { lappend row [microns [dict get $per_layer $layer]] }
   lappend row [microns $outside] $leave_point $leave_segment $leave_after
