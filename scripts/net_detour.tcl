@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set database $::env(DATABASE)
 set floor $::env(SLEW_FLOOR)
 
-# pins over the floor: the sign-off's report, then a table of the same corner that goes below its limit
+# pins over the floor, from the sign-off's report and from a timing of the same corner below its limit
 proc read_slews {path pattern source} {
   global slews floor
   if {![file readable $path]} { fail "cannot read $path" }
@@ -92,7 +92,7 @@ proc uncovered {x0 y0 x1 y1 guides from_start} {
   return [list $length [list $x0 $edge]]
 }
 
-# segments of a routed wire, as layer and centre-line end points; vias join layers at one point
+# segments of a routed wire by layer and centre-line end points
 proc wire_segments {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
@@ -154,7 +154,7 @@ dict for {key figure} $studied {
   if {$driver eq "NULL"} { fail "$name has no driver in $database" }
   set terminal_box [box_text [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 
-  # guide: each box spans one gcell across, so its length less its width is the route it carries
+  # Each guide box spans one gcell across, so its length less its width is the route that it carries.
   set guides {}
   set guide_length 0
   set xs {}
