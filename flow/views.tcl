@@ -25,10 +25,10 @@ if {![info exists ::env(CORNER)]} {
   set tail [regsub -all {RECT +[-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} [string range $text [expr {$obstruction + 1}] end] $die_rect]
   set text $head$tail
 
-  # Antenna figures of every signal pin of the final view, so that the top's antenna check sees the gates
+  # Antenna figures of every signal pin of a partition's final view, so that the top's antenna check sees the gates
   # and diodes inside: gate and diffusion areas from the cells' antenna models, and the partition's own
   # wire on the net, layer by layer (width by length of each shape, vias left out).
-  if {$stage eq "6_final"} {
+  if {$stage eq "6_final" && ![llength $blocks]} {
     foreach lef [list $cell_lef {*}[lmap master $sram_masters { string cat $platform/lef/$master.lef }]] {
       set file [open $lef]
       set cell ""
