@@ -40,9 +40,8 @@ proc extract_routing {spef} {
   }
 }
 
-# An incremental ECO reads parasitics extracted in a session of its own, since extraction rewrites the
-# routed wires in memory. Wires read back after it carried non-orthogonal jogs at pins (DRT-1010) and lost
-# the router's patches, and the detailed router then found 311,458 violations in its first iteration.
+# An incremental ECO reads parasitics extracted in a session of its own. After an extraction in the same
+# session the router read back non-orthogonal segments at the port and partition pins (DRT-1010).
 set incremental [expr {[info exists eco_reroute] && $eco_reroute eq "incremental"}]
 proc extract_apart {stage} {
   global build reports

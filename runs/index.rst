@@ -272,6 +272,26 @@ deck on the GDS.
      - 0
      - 0
      - 554,395
+   * - 25
+     - 0a7eeaa, b092792
+     - both levels
+     - trials on run 24's databases: partition input diodes (sign-off PASS, +0.247 / +0.028 ns), incremental ECO on the routed top (stopped at 116 violations in its tenth iteration)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 26
+     - cf14b5e
+     - both levels, the top's figures
+     - ``make signoff`` from a clean clone: partition release run PASS; top routed with the incremental ECO, stopped at its final abstract; top sign-off timing and electrical only
+     - +0.155
+     - 0
+     - -0.019
+     - 0
+     - 
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -281,6 +301,7 @@ rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
-and 24). Sign-off figures of runs 8, 9,
+and 24) and *Release 1.1* (runs 25 and 26), with *Configuration net detours*
+beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

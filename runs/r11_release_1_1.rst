@@ -1,0 +1,248 @@
+Release 1.1
+===========
+
+Runs 25 and 26. Run 25 is a set of trials on run 24's databases: the
+partition with its input diodes (built from run 24's clock tree in a
+working folder), the partition's antenna figures read by the top, and the
+incremental ECO on run 24's routed top. Run 26 is ``make signoff`` from a
+clean clone of cf14b5e (build/ empty), with the specification's locked
+limits beside the clone so that the sign-off compared them. It did not
+finish: it stopped writing the top's final abstract, so release 1.1 has
+not been made and the design is not signed off.
+
+Antennas across the partitions' edges
+-------------------------------------
+
+The stricter deck's 74 markers on release 1.0's top come from 8 gates,
+each marked on both gate polygons and on every layer from the first one
+over the limit up to TopMetal2, since the ratio is cumulative. Six are the
+first gate on a partition input about 10 um inside the north edge (an
+input buffer, or a hold buffer ahead of it). The two south gates (232.1
+and 208.8) lie inside the outline of an SRAM of ``u_strip0`` and were not
+traced to a net.
+
+Four north nets were traced in run 24's DEFs. Every pin is on Metal2 at
+the partition's north edge (y 1,160.46 um), and inside the partition the
+net runs down Metal2, along Metal3 and down Metal2 to the gate, with no
+diffusion. The top's diode was placed at the pin, on the partition's edge,
+so legalisation moved it 35 to 120 um into the north band, and the router
+joined it through Metal4 or Metal5. On the layers below, the gate shares
+an island with the partition's Metal3 and the top's Metal2 and Metal3 and
+no diffusion. The strict deck counts the diode's 2.0154 um2 only from the
+layer where it joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (partition)
+     - Gate (area, um2)
+     - Partition Metal3 (um)
+     - Top diode joins on
+     - Ratio
+   * - ``tap_data[19]`` (u_strip2)
+     - hold8477 (0.1092)
+     - 61.0
+     - Metal5
+     - 426.5 at Metal3
+   * - ``tap_data[14]`` (u_strip1)
+     - input4151 (0.1807)
+     - 131.9
+     - Metal4
+     - 252.9 at Metal3
+   * - ``cfg_mod_min0[1]`` (u_strip2)
+     - input4128 (0.1807)
+     - 117.6
+     - Metal5
+     - 239.3 at Metal4
+   * - ``cfg_coef1[16]`` (u_strip3)
+     - hold8486 (0.1092)
+     - 6.2
+     - Metal5
+     - 237.9 at Metal4
+
+On ``tap_data[19]``, (61.0 + 162.7 um of Metal3) x 0.2 / 0.1092 gives 410,
+and Metal1 and Metal2 add 13.7, against the deck's 426.5.
+
+Two fixes went in. The partition now puts an ``sg13g2_antennanp`` beside
+every gate on each input port's net ahead of its global route (230 diodes,
+``port_diodes`` in its routing settings), so the gate is protected inside
+whatever the top's router does. With the diodes the partition's ECO global
+route stopped on 24 gcells under the north pins, one to four tracks over on
+the horizontal layers (GRT-0116), so its routing now derates Metal3 by 0.4
+and Metal5 by 0.05 (0.5 and 0.15 before). Its final abstract also carries
+each pin's antenna figures, written from the routed partition
+(``flow/views.tcl``): gate area behind each input, diffusion of its diode
+or of each output's driver, and the partition's own metal a layer.
+OpenROAD's ``check_antennas`` on run 24's top then saw 916 partition pins
+where it had seen none, with 3 nets over on run 24's partition and 0 on
+the partition with diodes. The partition's sign-off with the diodes gave
+SIGNOFF PASS (setup +0.247 ns, hold +0.028 ns, DRC 0, antennas 0), and
+run 26 rebuilt exactly that partition (the same GDS by MD5).
+
+``make antenna-strict`` exits non-zero on a marker over 220 and now runs
+inside ``make signoff``, in the background from the start, since it takes
+over half an hour. ``make antenna-strict-refuses`` shows its summary
+failing on one Ant.b marker at 300 and on a missing report, and passing one
+at 210.
+
+Where the detours arise
+-----------------------
+
+The record *Configuration net detours* gives the figures of each
+configuration net over 0.85 ns at the slow corner, in run 24's main route
+and its ECO. In the main route the three nets into strip 2 follow guides
+within 2% of their terminal spans. The ECO's full global route sent them
+down the channel beside ``u_strip2``, along the south band and back up
+(guides of 3.9 to 4.6 mm for spans of 820 to 970 um), and the detailed
+wire kept within one gcell of those guides. The detour therefore comes
+from the global router of the full redraw, and not from the detailed
+router. By the ECO's final wires, Metal3 and Metal5 over the north band
+were 50% used on average and 94% at worst, so the band had room, and
+release 1.0's record, which read no detour in the guides, was wrong.
+
+A planned route of the buses (part of them along the south band) was not
+needed, since the incremental ECO keeps the main route's wires of every net
+it does not touch.
+
+The router on its own wires
+---------------------------
+
+Run 23's probe extracted the routed top in the ECO's own session and then
+rerouted, and the router stopped on DRT-1010 at short non-orthogonal
+segments at the port pins and the partitions' north pins. The same
+database read back without that extraction gave no DRT-1010: extraction
+in OpenROAD works on the routed wires in memory, so the router read them
+back after it had been through them. The ECO now extracts in an OpenROAD
+session of its own (``flow/extract.tcl``, which saves nothing) and reads
+its SPEF, with the kit's cut resistances and each corner's capacitance
+scale as before. The shapes that extraction wrote were not examined one by
+one.
+
+The incremental ECO
+-------------------
+
+The top's ECO (``eco_reroute incremental`` in its routing settings; the
+partition's ECO is unchanged) reads the routed database and that SPEF,
+repairs as before, and then places only new and resized cells, with every
+other cell locked. The nets on every cell that was added, resized or moved
+lose their wires, the incremental global route routes them, and the
+detailed router draws them among the kept wires. Antenna rounds follow as
+before, and the record's extraction again runs in a session of its own.
+A driver of an edge over 0.85 ns that is already the largest of its kind
+(the ``sg13g2_nor3_2`` of tap FIFO 0's clock gate enable, for instance)
+gets an ``sg13g2_buf_8`` beside it.
+
+On run 24's route (run 25) the ECO resized 185 cells, inserted 16 hold
+buffers, 9 slew buffers and 15 clock balance stages, and touched 449 nets
+(405 wires removed). Detailed routing went from 9,552 violations to 613
+by its eighth iteration and to 116 partway through its tenth, when that
+trial was stopped. Most of them lay over tap FIFOs 0 and 1 in the north
+band (x 900 to 1,100 and 2,200 to 2,400 um), where Metal3 and Metal5 are
+full, and there the router worked on with few threads busy. Run 18's
+GRT-0115 and DRT-0352 did not come back. A second trial with the router
+held to three iterations gave the ECO's saved database, its separate
+extraction and its report.
+
+Run 26
+------
+
+``make signoff`` started at 10:45 from the clean clone. The partition was
+rebuilt exactly as in run 25 (the same GDS by MD5, 230 port diodes, ECO
+setup +0.330 ns and hold +0.037 ns on the flow's extraction), and its
+release run on those databases gave SIGNOFF PASS (334 s, setup
++0.247 ns, hold +0.028 ns, 30 checks passed). With the partition's new
+views, the top's global route placed 1,016 diodes at the partition edges,
+and detailed routing reached 0 violations.
+
+The top's ECO ran 5,346 s, against 2,204 s for run 24's full redraw:
+
+::
+
+    before setup -0.969 ns
+    before hold -0.039 ns
+    before electrical violations 8
+    eco: 19 drivers sized up for edges over 0.85 ns
+    eco: 13 nets buffered after a driver of the largest size
+    eco: 216 cells new, resized or moved, 425 nets touched, 368 wires removed
+    eco: antenna round 1, 37 nets over
+    eco: antenna round 2, 1 nets over
+    eco: antenna round 3, 0 nets over
+    after setup 0.135 ns
+    after hold 0.018 ns
+    after electrical violations 9
+
+Detailed routing took 9 iterations to 0 violations (6,560, 989, 842, 318,
+178, 91, 91, 0), and each antenna round's routing again to 0. The three
+configuration nets into strip 2 were not touched and kept the main
+route's wires. The flow's extraction finds 8 slow edges, all in tap FIFOs
+0 and 1 on nets that the ECO rerouted (worst 1.17 ns at
+``u_tap_fifo1._650_/B``), and one fanout of 10 at ``fanout1392``, where
+the limit is 8 and antenna diodes count. Hold on the flow's extraction
+(+0.018 ns) is below run 24's +0.031 ns.
+
+``make eco-wire-diff`` compares the DEFs before and after the ECO. Of the
+24,333 nets, 461 were touched (425 by the repair, the rest by the antenna
+rounds). 1,287 untouched nets changed their wiring, and 855 of them
+changed outside the gcells of the touched nets' guides, mostly where the
+antenna rounds' routing ran. The router was not held to those gcells.
+
+The stage that writes the final abstracts then stopped on the top:
+
+::
+
+    FLOW FAIL: input s_axi_araddr[0] reaches no gate in the cells' antenna models
+
+The antenna figures are meant for the partition's abstract, which the top
+reads, and are now written for a partition only (0541918). The top's
+sign-off, the release runs of the top and the project's own checks did
+not run in run 26. ``make antenna-strict`` was started on the top's GDS
+afterwards and had not ended when this record was written.
+``signoff run signoff/jadraque_hmg.toml --only electrical,timing`` on the
+top's databases ended in SIGNOFF FAIL (96 s):
+
+::
+
+    OPEN  electrical   33 of 37 items passed, 42 s
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst u_tap_fifo1._650_/B 1.173 ns (at most 1)
+    FAIL  slack        80 of 84 items passed, 42 s
+        fail hold/func/fast_1p32V_m40C: -0.018852 ns (at least 0), tap1_data[42] to
+        u_tap_fifo1.gen_ring[2].entry_data[42]_reg/D; 1 of 10744 endpoints miss, by 0.01885 ns in all
+    figures: period_ns=7.142 setup_slack_ns=0.15454 hold_slack_ns=-0.018852
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - Run 24 (full redraw)
+     - Run 26 (incremental ECO)
+   * - Setup, slow corner
+     - +0.013 ns
+     - +0.155 ns
+   * - Hold, fast corner
+     - +0.031 ns
+     - -0.019 ns (one endpoint, ``tap1_data[42]``)
+   * - Slew over 1 ns, slow corner
+     - 11 pins, worst 1.687 ns (configuration nets into strip 2)
+     - 8 pins, worst 1.173 ns (tap FIFOs 0 and 1)
+
+The configuration nets into strip 2 are no longer among the slow pins.
+The setup margin grew by 0.142 ns, and hold at the fast corner now fails
+at one input of tap FIFO 1 by 19 ps.
+
+Still open
+----------
+
+- Release 1.1: ``make signoff`` again from a clean clone of 0541918 or
+  later, then the release runs, as release 1.0 was made.
+- The top's slew: with the incremental ECO the three configuration nets
+  keep their short wires, but the ECO's own reroute leaves 8 slow edges in
+  tap FIFOs 0 and 1 on the flow's extraction. A second repair round on the
+  rerouted nets, in the same stage, is the next step.
+- The top's hold at the fast corner: -0.019 ns at ``tap1_data[42]`` in
+  the sign-off (+0.018 ns on the flow's extraction, where the ECO's hold
+  margin is 0.08 ns). The ECO's hold repair ran before the reroute, and
+  nothing repairs hold after it.
+- The top's setup and hold in flat timing, the flat clock skew, and the
+  rest of the top's sign-off, on run 26's databases.
+- Untouched nets that the router moved outside the touched gcells (855).
+- The strict antenna deck on the new top GDS.

@@ -10,18 +10,18 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** The design is not signed off. Release 1.0 is commit 119f864.
-`make signoff` from a clean checkout of that commit (run 24, build/ empty,
-10,126 s) gives SIGNOFF PASS at the partition (`hmg_strip`) and
-SIGNOFF OPEN at the top (`jadraque_hmg`), and the project's own checks
-pass. The top's one miss is the 1 ns edge on 11 pins at the slow corner,
-on three configuration nets to strip 2 that the ECO's rerouting
-detours round the congested north band, and on one clock gate enable.
-Runs 18, 19 and 22 tried three different fixes, so it stands in
-`signoff/pending`. The release runs (`signoff run --release`) give
-SIGNOFF PASS at the partition and SIGNOFF FAIL at the top, where an open
-item fails. The runs record *Release 1.0* gives the figures, the causes
-and what was left unchecked, and `runs/` holds the run table.
+**Status.** The design is not signed off. Release 1.0 is commit 119f864
+(run 24): SIGNOFF PASS at the partition (`hmg_strip`) and SIGNOFF OPEN at
+the top (`jadraque_hmg`), on 11 slow edges. Release 1.1 has not been made.
+Its `make signoff` from a clean clone of cf14b5e (run 26) gave the
+partition SIGNOFF PASS in its release run, routed the top with the new
+incremental ECO, and then stopped writing the top's final abstract, a
+fault since fixed (0541918). On run 26's top databases, the sign-off's
+timing and electrical checks read setup +0.155 ns, hold -0.019 ns at one
+input of tap FIFO 1, and 8 pins over the 1 ns edge in tap FIFOs 0 and 1
+(worst 1.173 ns), which stand in `signoff/pending`. The runs record
+*Release 1.1* gives the figures and what did not run, and *Release 1.0*
+the figures quoted below.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
@@ -38,8 +38,8 @@ and what was left unchecked, and `runs/` holds the run table.
 | Clock insertion | at most 5.1 ns, flat | 3.308 ns slow, 1.535 ns fast | run 24, `make clock-check` |
 | Clock skew | at most 0.7 ns, flat | 0.681 ns slow, 0.324 ns fast | run 24, `make clock-check` |
 | Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.67%; both levels at 1.25 times: VDD_MRG 1.166%, VSS 1.287%, VDD_AON 0.540% | run 24: sign-off of each level, `make ir-total` |
-| Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed) | run 24, sign-off |
-| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed, outside the sign-off) | run 24, sign-off; `make antenna-strict` on run 23 |
+| Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed); run 26 top 8 pins over, worst 1.173 ns at `u_tap_fifo1._650_/B` (missed) | run 24, sign-off; run 26, sign-off timing and electrical only |
+| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed, outside the sign-off); partition with input diodes (run 26) passes its sign-off | run 24, sign-off; `make antenna-strict` on run 23; run 26 |
 | DRC, LVS | clean | both levels 0 markers, LVS clean | run 24, sign-off |
 | Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | run 24, sign-off |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 24 |
@@ -100,12 +100,17 @@ added, scaled to 1.25 times the full-rate power, held to 2% a rail) and
 from the always-on isolation register, no top cell or wire inside a
 partition, the netlist against the UPF's isolation list). `make handoff`
 collects each level's hand-off set with a manifest (integration notes,
-*Hand-off files*), and `make antenna-strict` runs the stricter antenna
-deck on the top's GDS.
+*Hand-off files*). `make antenna-strict` runs the stricter antenna deck
+on the top's GDS and fails on a marker over a ratio of 220; `make
+signoff` runs it in the background beside its sign-off runs. `make
+eco-wire-diff` lists the untouched nets whose wiring the top's ECO
+changed, and `make detour-study` gives the guides and wires of the slow
+configuration nets (record *Configuration net detours*).
 
 Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
-flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses`.
+flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses
+antenna-strict-refuses`.
 
 ## Release 1.0
 
@@ -130,33 +135,29 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
-- The top is not signed off. Run 24 misses the 1 ns edge on 11 pins at
-  the slow corner (worst 1.687 ns at `u_strip2/cfg_coef1[17]`), on three
-  configuration nets to strip 2 and one clock gate enable in tap FIFO 0.
-  The ECO redraws every net after its last repair, and its routing
-  detours the three nets round the congested north band, although 8x
-  buffers already drive them. The detour is not in the ECO's global
-  route, so it comes from detailed routing or the antenna rounds after
-  it. Runs 18, 19 and 22 tried three different fixes, so the miss stands
-  in `signoff/pending`. A repeater in each detour needs an incremental
-  route on the routed top, and that stops on DRT-1010 at wires that the
-  router itself wrote at the partition and port pins (runs record,
-  *Slew*).
-- The top's setup slack is +0.013 ns at the slow corner in its sign-off,
-  and its hold slack +0.031 ns at the fast corner. Both are met, with
-  little margin.
+- Release 1.1: `make signoff` from a clean clone of 0541918 or later,
+  then `signoff run --release` at both levels. Run 26 stopped before the
+  top's sign-off.
+- The top is not signed off. With the incremental ECO (run 26) the three
+  configuration nets to strip 2 keep the main route's short wires, but 8
+  pins in tap FIFOs 0 and 1, on nets that the ECO rerouted, miss the
+  1 ns edge (worst 1.173 ns), since nothing repairs after the reroute.
+  Four fixes have now missed it (runs 18, 19, 22, 26), and it stands in
+  `signoff/pending`. The full redraw of runs 18 to 24 detoured the
+  configuration nets in its own global route (record *Configuration net
+  detours*).
+- Run 26's top misses hold at the fast corner by 19 ps at one input of
+  tap FIFO 1 (`tap1_data[42]`). Its setup slack is +0.155 ns.
+- The incremental ECO moved the wiring of 1,287 untouched nets in run
+  26, 855 of them outside the gcells of the touched nets' guides, and it
+  took 5,346 s against the full redraw's 2,204 s.
+- The stricter antenna deck has not yet run on a top built with the
+  partition's input diodes and antenna figures. On run 23's top it gave
+  74 markers, 56 over a ratio of 220 (runs record *Release 1.1*).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
   buffers and ran over 20 minutes without finishing.
-- The top's ECO clears every signal wire and routes them all again (about
-  30 minutes), since routing only the touched nets met congested guides.
-  That reroute is also where the slew misses come from.
-- The stricter antenna deck (`make antenna-strict`) gives 74 markers on
-  run 23's top GDS (the same flow and databases as run 24), 56 of them
-  over a ratio of 220, worst 426.5 on Metal3, all on the cumulative rule
-  Ant.b at gates just inside the partitions' edges. The sign-off's
-  antenna check passes. The markers have not been repaired.
 - Timing-driven placement stops in its buffering when fences are in place
   (RSZ-2008), so the top places by wire length.
 - The partition's VSS drops into the bands still have no via to the
