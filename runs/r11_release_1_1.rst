@@ -195,8 +195,25 @@ The stage that writes the final abstracts then stopped on the top:
 The antenna figures are meant for the partition's abstract, which the top
 reads, and are now written for a partition only (0541918). The top's
 sign-off, the release runs of the top and the project's own checks did
-not run in run 26. ``make antenna-strict`` was started on the top's GDS
-afterwards and had not ended when this record was written.
+not run in run 26. ``make antenna-strict`` on the top's GDS failed with
+fewer markers than on release 1.0:
+
+::
+
+    rule              markers  over 220
+    Ant.b_Metal3            8         2
+    Ant.b_Metal4           12         6
+    Ant.b_Metal5           12         6
+    Ant.b_TopMetal1        12         6
+    Ant.b_TopMetal2        12         6
+    total 56 markers, 26 over 220
+    worst ratio 288.3 (Ant.b_Metal4 at 4864.94,1136.555)
+
+The worst marker lies inside ``u_strip3``, 24 um below its north edge.
+The partition's input diodes were placed a median 58 um from their gates,
+since the rows under the north pins are full, so on some nets the router
+joins the diode above the layer that carries the top's long wire. The
+marked nets have not been traced yet.
 ``signoff run signoff/jadraque_hmg.toml --only electrical,timing`` on the
 top's databases ended in SIGNOFF FAIL (96 s):
 
@@ -245,4 +262,6 @@ Still open
 - The top's setup and hold in flat timing, the flat clock skew, and the
   rest of the top's sign-off, on run 26's databases.
 - Untouched nets that the router moved outside the touched gcells (855).
-- The strict antenna deck on the new top GDS.
+- The strict antenna deck on run 26's top GDS: 56 markers, 26 over 220,
+  worst 288.3 on Metal4 inside ``u_strip3``. The partition's input diodes
+  must sit beside their gates and join on the lowest metal.

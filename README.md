@@ -39,7 +39,7 @@ the figures quoted below.
 | Clock skew | at most 0.7 ns, flat | 0.681 ns slow, 0.324 ns fast | run 24, `make clock-check` |
 | Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.67%; both levels at 1.25 times: VDD_MRG 1.166%, VSS 1.287%, VDD_AON 0.540% | run 24: sign-off of each level, `make ir-total` |
 | Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed); run 26 top 8 pins over, worst 1.173 ns at `u_tap_fifo1._650_/B` (missed) | run 24, sign-off; run 26, sign-off timing and electrical only |
-| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed, outside the sign-off); partition with input diodes (run 26) passes its sign-off | run 24, sign-off; `make antenna-strict` on run 23; run 26 |
+| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed); run 26 with the partition's input diodes: 56 markers, 26 over 220, worst 288.3 on Metal4 (missed) | run 24, sign-off; `make antenna-strict` on runs 23 and 26 |
 | DRC, LVS | clean | both levels 0 markers, LVS clean | run 24, sign-off |
 | Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | run 24, sign-off |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 24 |
@@ -151,9 +151,11 @@ runs record *Release 1.0* holds the verdicts and figures.
 - The incremental ECO moved the wiring of 1,287 untouched nets in run
   26, 855 of them outside the gcells of the touched nets' guides, and it
   took 5,346 s against the full redraw's 2,204 s.
-- The stricter antenna deck has not yet run on a top built with the
-  partition's input diodes and antenna figures. On run 23's top it gave
-  74 markers, 56 over a ratio of 220 (runs record *Release 1.1*).
+- The stricter antenna deck (`make antenna-strict`) fails on run 26's
+  top GDS with 56 markers, 26 over a ratio of 220, worst 288.3 on Metal4
+  inside `u_strip3` (74, 56 and 426.5 on run 23's). The partition's input
+  diodes sit a median 58 um from their gates, so some join above the
+  layer that carries the top's wire (runs record *Release 1.1*).
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
