@@ -22,7 +22,7 @@ include scripts/ir_total.mk
 include scripts/clamps.mk
 include scripts/handoff.mk
 
-.PHONY: signoff antenna-strict antenna-strict-refuses eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
+.PHONY: signoff antenna-strict antenna-strict-refuses diode-join eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -48,7 +48,7 @@ KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place) $$(foreach block,$(2),$$(KEY_$$(
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
 KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
 KEY_$(1)_route := $$(call hash,$$(KEY_$(1)_grt),flow/route.tcl flow/route_$(1).tcl)
-KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl flow/extract.tcl)
+KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/extract.tcl)
 KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_eco),flow/finish.tcl)
 KEY_$(1)_gds := $$(call hash,$$(KEY_$(1)_finish),flow/stream.py)
 KEY_$(1)_handoff := $$(call hash,$$(KEY_$(1)_finish),flow/views.tcl constraints/$(1)/*.sdc)
@@ -228,6 +228,10 @@ antenna-strict-refuses:
 	$(call antenna_report,210,$(ANTENNA_REFUSES)/under.lyrdb)
 	python3 scripts/antenna_strict.py $(ANTENNA_REFUSES)/under.lyrdb $(ANTENNA_REFUSES)/under.txt
 	grep -q "total 1 markers, 0 over 220" $(ANTENNA_REFUSES)/under.txt
+
+# the lowest metal on which each partition input's diode joins its gate, from the routed DEF
+diode-join: $(BUILD)/hmg_strip/6_final.odb
+	python3 scripts/diode_join.py $(BUILD)/hmg_strip/6_final.def $(BUILD)/hmg_strip/reports/diode_join.txt
 
 # drop maps of every rail, from the whole sign-off runs' static IR analysis at the typical corner
 ir-maps:
