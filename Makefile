@@ -179,16 +179,20 @@ eco-wire-diff: $(ECO_DIR)/6_final.odb
 
 # Both levels to GDS with their hand-off views, the whole sign-off of the partition and then of the top,
 # and the project's own checks on the final databases. Every step runs, and any failure fails the target.
-# The strict antenna deck runs beside the rest from the start, since it alone takes over half an hour.
+# The project's own checks and the strict antenna deck run beside the sign-off runs, since the top's run
+# and the deck each take over half an hour. The total drop reads the sign-off runs, so it comes after them.
 signoff: gds views
-	@mkdir -p $(BUILD)/antenna_strict
+	@mkdir -p $(BUILD)/antenna_strict $(BUILD)/own_checks
 	status=0; \
 	$(MAKE) --no-print-directory antenna-strict > $(BUILD)/antenna_strict/make.log 2>&1 & strict=$$!; \
+	( checks=0; for target in checks clock-check flat-timing sims-final clamp-check antenna-strict-refuses; do \
+	    $(MAKE) --no-print-directory $$target || checks=1; \
+	  done; exit $$checks ) > $(BUILD)/own_checks/make.log 2>&1 & own=$$!; \
 	signoff run signoff/hmg_strip.toml --record || status=1; \
 	signoff run signoff/jadraque_hmg.toml --record || status=1; \
-	for target in checks clock-check flat-timing sims-final ir-total clamp-check antenna-strict-refuses; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
+	$(MAKE) --no-print-directory ir-total || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks/make.log; \
 	wait $$strict || status=1; \
 	cat $(BUILD)/antenna_strict/make.log; \
 	exit $$status
