@@ -20,10 +20,9 @@ set eco_slew_sizing 0.85
 # 4.8 mm, which the route before the ECO had drawn under the slew limit.
 set eco_reroute incremental
 set eco_slew_buffer sg13g2_buf_8
-# A resized cell that legalising moves over 40 um keeps its former master: in run 26 a nor4_1 sized up for
-# setup went 160 um out of the full rows in tap FIFO 1 and left 1.17 ns edges. At 10 um, 93 of the first
-# round's resized cells went back and the flow's setup fell to -0.491 ns.
-set eco_max_move 40
+# No eco_max_move: putting back resized cells that legalising moved over 10 or 40 um left the flow's setup
+# at -0.491 and -0.461 ns after the first round on run 26's route (+0.135 ns without), so the later rounds
+# size the drivers that a far move leaves slow instead.
 # Up to two more rounds repair what a round's reroute left (run 26: 8 pins over 1 ns and a hold miss of
 # 19 ps at the sign-off, after one round).
 set eco_rounds 3

@@ -246,6 +246,114 @@ The configuration nets into strip 2 are no longer among the slow pins.
 The setup margin grew by 0.142 ns, and hold at the fast corner now fails
 at one input of tap FIFO 1 by 19 ps.
 
+Run 27
+------
+
+Trials on run 26's databases, each in a working folder of its own.
+
+The three gates over 220 in run 26's strict deck are the same hold buffer
+(``sg13g2_dlygate4sd3_1``) on a partition input in three strips, and two
+others of its kind. On ``tap_data[26]`` the gate sits 26 um below the
+north pin and its diode 56 um further south. The partition's router took
+the net from the gate along Metal3, up to Metal4 and Metal5 and back down
+to the diode, so the diode joins the gate only at Metal5, and the top's
+Metal3 wire along the north band counts against the gate on Metal3 (208)
+and Metal4 (52). The rows under the north pins are full (95 to 100% over
+20 x 100 um), where the partition as a whole is at 46%, so legalising a
+diode at its gate's place moves it far.
+
+The partition now puts its input diodes in after the global route's
+repairs, beside the last gate on each input net. Each such gate first gets
+three sites of placement padding on its right, so that legalisation moves
+it to where there is room, and the diode then goes into that room. All
+228 diodes abut their gates after the global route (the log line ``port
+diodes: 228, 228 gates, 0 without a diode abutting them``). Global
+routing's timing estimate did not get worse (-0.114 ns and TNS -0.253 ns,
+against -0.171 ns and -1.685 ns in run 26). ``make diode-join`` reads the
+routed DEF and finds the lowest metal on which each diode joins its gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diode joins its gate on
+     - Run 26
+     - Run 27 and 28
+   * - Metal2
+     - 4
+     - 25
+   * - Metal3
+     - 52
+     - 196
+   * - Metal4
+     - 71
+     - 3
+   * - Metal5
+     - 98
+     - 2
+   * - not resolved by the script
+     - 2
+     - 2
+
+The five nets that still join high were checked by hand. On each, the
+pin side reaches the gate only through Metal4 or Metal5 as well, so the
+top's wire is not in the gate's island below the diode's layer, and the
+partition's own metal on the gate adds a ratio of about 70 at most.
+
+With the new diodes the partition's sign-off failed on one pin: the
+redraw in the partition's ECO took an SRAM's BIST address
+(``u_row_store.u_sram48_even.u_macro/A_BIST_ADDR[1]``) to 0.6165 ns
+against the SRAM's own limit of 0.5952 ns, on a 550 um net from an
+``sg13g2_buf_2`` (204 um in run 26). The flow's nominal extraction had
+found no electrical violation. The partition's ECO therefore gets a second
+round (``eco_rounds 2``) on an extraction like the sign-off's (the kit's
+cut resistances and each corner's capacitance scale, as on the top), and
+the sizing of slow drivers takes an SRAM input at 85% of its own limit.
+A second round in the first round's OpenROAD session stopped in repair
+(EST-0104, inconsistent parasitics state), so every later round runs in a
+session of its own (``flow/eco_round.tcl``). The second round sized 2
+drivers and added 10 hold buffers, and the partition's sign-off then gave
+SIGNOFF PASS with setup +0.364 ns and hold +0.052 ns (run 26: +0.247 ns
+and +0.028 ns).
+
+The top's slow edges in run 26 came from legalisation after setup repair.
+The repair sized the ``sg13g2_nor4_1`` at ``u_tap_fifo1._650_`` up to a
+``nor4_2``, which did not fit in the full rows and was legalised 160 um
+away. Its two input nets grew from 37 and 20 um to 215 and 192 um, and
+their ``nand4_1`` drivers gave the 1.17 and 1.07 ns edges. The
+``nor2_1`` at ``u_tap_fifo0._608_`` moved 78 um in the same way. Of run
+26's 254 resized cells, 121 stayed in place and 54 moved over 40 um, the
+furthest 241 um. The ECO now gives a resized cell its former master back
+when legalising moves it over ``eco_max_move``, and runs later rounds
+(``eco_rounds 3`` on the top), each of which extracts the last round's
+routes apart, sizes the drivers of slow edges, repairs hold (and setup
+only where it is missed), and reroutes only the nets on cells that
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ECO on run 26's route
+     - ``eco_max_move`` 10 um
+     - ``eco_max_move`` 40 um
+   * - Resized cells put back
+     - 93
+     - 54
+   * - Nets touched in round 1
+     - 288
+     - 353
+   * - Round 1's detailed route
+     - 24 min
+     - about 125 min (6 threads)
+   * - After round 1, flow's extraction
+     - setup -0.491 ns, hold +0.064 ns, 3 electrical
+     - setup -0.461 ns, hold +0.065 ns, 1 electrical
+
+Run 26's first round, which put nothing back, ended at setup +0.135 ns
+on the same extraction. The cells that move far are the ones that setup
+repair needed, so putting them back undoes the repair. The top sets no
+``eco_max_move``, and its later rounds size the drivers that a far move
+leaves slow.
+
 Still open
 ----------
 
