@@ -292,6 +292,26 @@ deck on the GDS.
      - 0
      - 
      - 
+   * - 27
+     - 196230c, 25f52f6
+     - both levels
+     - trials on run 26's databases: partition input diodes beside their gates and a second ECO round (sign-off PASS, +0.364 / +0.052 ns); top ECO putting back cells moved over 10 and 40 um (flow setup -0.491 and -0.461 ns after round 1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 28
+     - a667cf3, then 25f52f6
+     - both levels
+     - ``make signoff`` from a clean clone: partition release run PASS (+0.364 / +0.052 ns); top routed, still in its first ECO round when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -301,7 +321,8 @@ rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
-and 24) and *Release 1.1* (runs 25 and 26), with *Configuration net detours*
+and 24) and *Release 1.1* (runs 25 to 28), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.
+

@@ -1,14 +1,16 @@
 Release 1.1
 ===========
 
-Runs 25 and 26. Run 25 is a set of trials on run 24's databases: the
+Runs 25 to 28. Run 25 is a set of trials on run 24's databases: the
 partition with its input diodes (built from run 24's clock tree in a
 working folder), the partition's antenna figures read by the top, and the
 incremental ECO on run 24's routed top. Run 26 is ``make signoff`` from a
 clean clone of cf14b5e (build/ empty), with the specification's locked
-limits beside the clone so that the sign-off compared them. It did not
-finish: it stopped writing the top's final abstract, so release 1.1 has
-not been made and the design is not signed off.
+limits beside the clone so that the sign-off compared them. It stopped
+writing the top's final abstract. Run 27 is a set of trials on run 26's
+databases, and run 28 is ``make signoff`` again from a clean clone, which
+was still in the top's ECO when this record was written. Release 1.1 has
+not been made, and the design is not signed off.
 
 Antennas across the partitions' edges
 -------------------------------------
@@ -348,28 +350,98 @@ changed.
      - setup -0.491 ns, hold +0.064 ns, 3 electrical
      - setup -0.461 ns, hold +0.065 ns, 1 electrical
 
-Run 26's first round, which put nothing back, ended at setup +0.135 ns
+Both trials ran their later rounds in the first round's session, before
+196230c moved them into sessions of their own, and both were stopped in
+their second round. Run 26's first round, which put nothing back, ended at setup +0.135 ns
 on the same extraction. The cells that move far are the ones that setup
 repair needed, so putting them back undoes the repair. The top sets no
 ``eco_max_move``, and its later rounds size the drivers that a far move
 leaves slow.
 
+Run 28
+------
+
+``make signoff`` started at 16:25 from a clean clone of a667cf3 (build/
+empty), with the locked limits beside the clone. The partition was built
+exactly as in run 27 (the same GDS by MD5), and its release run on those
+databases gave SIGNOFF PASS in 348 s:
+
+::
+
+    figures: ... power_mw=78.544 period_ns=7.142 setup_slack_ns=0.36407 hold_slack_ns=0.051599 ...
+    SIGNOFF PASS hmg_strip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's first ECO round, at ``eco_max_move`` 40 um, was stopped at
+18:22 once run 27 had shown what putting cells back does to setup.
+Commit 25f52f6 takes the setting out of the top's routing settings, the
+clone was brought to that commit, and ``make signoff`` went on in the same
+build folder. Its content keys kept the partition and the top up to its
+clock tree, and redid the top from its global route, since that file is
+part of the global route's key. The top routed in 1,855 s, with 1,016
+diodes at the partition edges.
+
+The top's ECO read this before its first round:
+
+::
+
+    before setup -0.794 ns
+    before hold 0.013 ns
+    before electrical violations 24
+    eco: 12 drivers sized up for edges over 0.85 ns
+    eco: 6 nets buffered after a driver of the largest size
+    eco: round 1, 228 cells new, resized or moved, 431 nets touched, 391 wires removed
+
+Its detailed route went from 5,930 violations after the first iteration
+to 1,116, 905, 105 and 90, and then worked on in its sixth iteration with
+one thread busy for over 20 minutes. The run was still there when this record was written, and it
+ends with the working session, so the top's later rounds, its final
+databases, its sign-off and release run, the project's own checks and the
+strict deck on the final GDS did not run.
+
+The strict deck was run by hand on a GDS streamed from run 28's routed
+top ahead of the ECO (``9_route.def`` with the partition's final GDS, no
+fill), with the same commands as ``make antenna-strict``:
+
+::
+
+    rule              markers  over 220
+    Ant.b_Metal2           10         2
+    Ant.b_Metal3           98        46
+    Ant.b_Metal4          106        46
+    Ant.b_Metal5          106        46
+    Ant.b_TopMetal1       106        46
+    Ant.b_TopMetal2       106        46
+    total 532 markers, 232 over 220
+    worst ratio 580.0 (Ant.b_Metal4 at 2612.81,62.555)
+
+Inside the partitions' outlines only one gate is marked (two polygons),
+at 205.6, under 220. Run 26's final GDS had three gates there over 220
+(worst 288.3). Every other marker is on a top gate in the bands and the
+west region. The top's own antenna repair on the detailed routes runs in
+its ECO (37 nets in run 26's first round, after which run 26's final GDS
+had no top gate over 220), so these markers stand only for the route
+before the ECO. The strict deck has not run on a final GDS with the new
+diodes.
+
 Still open
 ----------
 
-- Release 1.1: ``make signoff`` again from a clean clone of 0541918 or
-  later, then the release runs, as release 1.0 was made.
-- The top's slew: with the incremental ECO the three configuration nets
-  keep their short wires, but the ECO's own reroute leaves 8 slow edges in
-  tap FIFOs 0 and 1 on the flow's extraction. A second repair round on the
-  rerouted nets, in the same stage, is the next step.
-- The top's hold at the fast corner: -0.019 ns at ``tap1_data[42]`` in
-  the sign-off (+0.018 ns on the flow's extraction, where the ECO's hold
-  margin is 0.08 ns). The ECO's hold repair ran before the reroute, and
-  nothing repairs hold after it.
-- The top's setup and hold in flat timing, the flat clock skew, and the
-  rest of the top's sign-off, on run 26's databases.
-- Untouched nets that the router moved outside the touched gcells (855).
-- The strict antenna deck on run 26's top GDS: 56 markers, 26 over 220,
-  worst 288.3 on Metal4 inside ``u_strip3``. The partition's input diodes
-  must sit beside their gates and join on the lowest metal.
+- Release 1.1: run 28's ``make signoff`` must be run again to its end,
+  from a clean clone of 25f52f6 or later, and then the top's release run.
+  At about 100 minutes for the top's route and first ECO round alone, a
+  clean run needs about four and a half hours.
+- The top's later ECO rounds (slow edges, hold) have run only in run 27's
+  trials on run 26's route, with cells put back. Without putting back, the
+  first round in run 26 left 8 slow pins and a hold miss of 19 ps, which
+  the second round is meant to repair. Run 28 will show whether they
+  converge.
+- The top's setup, hold and slew in its sign-off, flat timing and the
+  flat clock skew on a route with the partition's new diodes.
+- The top's ECO took 5,346 s in run 26 and longer in run 28, against
+  2,204 s for the full redraw, mostly in detailed routing over tap FIFOs 0
+  and 1, where Metal3 and Metal5 are full.
+- Untouched nets that the router moved outside the touched gcells (855 in
+  run 26).
+- The strict deck on a final top GDS with the partition's new diodes.
+- ``flow/eco_procs.tcl`` still takes ``eco_max_move``, which no level now
+  sets, since both trials of it lost the setup repair.

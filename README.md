@@ -13,15 +13,15 @@ SRAMs.
 **Status.** The design is not signed off. Release 1.0 is commit 119f864
 (run 24): SIGNOFF PASS at the partition (`hmg_strip`) and SIGNOFF OPEN at
 the top (`jadraque_hmg`), on 11 slow edges. Release 1.1 has not been made.
-Its `make signoff` from a clean clone of cf14b5e (run 26) gave the
-partition SIGNOFF PASS in its release run, routed the top with the new
-incremental ECO, and then stopped writing the top's final abstract, a
-fault since fixed (0541918). On run 26's top databases, the sign-off's
-timing and electrical checks read setup +0.155 ns, hold -0.019 ns at one
-input of tap FIFO 1, and 8 pins over the 1 ns edge in tap FIFOs 0 and 1
-(worst 1.173 ns), which stand in `signoff/pending`. The runs record
-*Release 1.1* gives the figures and what did not run, and *Release 1.0*
-the figures quoted below.
+Its second attempt, `make signoff` from a clean clone (run 28, a667cf3
+and then 25f52f6), gave the rebuilt partition SIGNOFF PASS in its release run (setup
++0.364 ns, hold +0.052 ns), with each input diode now beside its gate, and
+was still in the top's incremental ECO when last recorded. The top's
+latest sign-off figures are run 26's (timing and electrical only): setup
++0.155 ns, hold -0.019 ns at one input of tap FIFO 1, and 8 pins over the
+1 ns edge in tap FIFOs 0 and 1 (worst 1.173 ns), which stand in
+`signoff/pending`. The runs record *Release 1.1* gives the figures and
+what did not run, and *Release 1.0* the figures quoted below.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
@@ -39,7 +39,7 @@ the figures quoted below.
 | Clock skew | at most 0.7 ns, flat | 0.681 ns slow, 0.324 ns fast | run 24, `make clock-check` |
 | Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.67%; both levels at 1.25 times: VDD_MRG 1.166%, VSS 1.287%, VDD_AON 0.540% | run 24: sign-off of each level, `make ir-total` |
 | Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed); run 26 top 8 pins over, worst 1.173 ns at `u_tap_fifo1._650_/B` (missed) | run 24, sign-off; run 26, sign-off timing and electrical only |
-| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed); run 26 with the partition's input diodes: 56 markers, 26 over 220, worst 288.3 on Metal4 (missed) | run 24, sign-off; `make antenna-strict` on runs 23 and 26 |
+| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed); run 26 with the partition's input diodes: 56 markers, 26 over 220, worst 288.3 on Metal4 (missed); run 28 with the diodes beside their gates, route before the ECO: inside the partitions one gate at 205.6 (final GDS not checked) | run 24, sign-off; `make antenna-strict` on runs 23 and 26; the same deck by hand on run 28 |
 | DRC, LVS | clean | both levels 0 markers, LVS clean | run 24, sign-off |
 | Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | run 24, sign-off |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 24 |
@@ -86,7 +86,7 @@ runs `signoff run --early` on both levels' placed databases.
 `make signoff` rebuilds every level from a clean checkout to GDS with its
 hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in
 `build/LEVEL/final/`), runs the whole sign-off of the partition and then
-of the top with `--record`, and then the project's own checks: the
+of the top with `--record`, and beside them the project's own checks: the
 floorplan and scan check, the flat clock check (insertion and skew over
 both levels at the slow and fast corners), flat timing in every mode and
 corner, and the four netlist simulations on the routed netlists. `make
@@ -94,8 +94,8 @@ ir-maps` draws each rail's drop from the sign-off's IR analysis. Stages
 rerun only when the content of their inputs changes. `build/` may be a
 link to a folder outside the clone.
 
-`make signoff` also runs `make ir-total` (static drop of both levels
-added, scaled to 1.25 times the full-rate power, held to 2% a rail) and
+`make signoff` also runs `make ir-total` once its sign-off runs end
+(static drop of both levels added, scaled to 1.25 times the full-rate power, held to 2% a rail) and
 `make clamp-check` (every partition output to exactly one clamp enabled
 from the always-on isolation register, no top cell or wire inside a
 partition, the netlist against the UPF's isolation list). `make handoff`
@@ -104,8 +104,10 @@ collects each level's hand-off set with a manifest (integration notes,
 on the top's GDS and fails on a marker over a ratio of 220; `make
 signoff` runs it in the background beside its sign-off runs. `make
 eco-wire-diff` lists the untouched nets whose wiring the top's ECO
-changed, and `make detour-study` gives the guides and wires of the slow
-configuration nets (record *Configuration net detours*).
+changed, `make detour-study` gives the guides and wires of the slow
+configuration nets (record *Configuration net detours*), and `make
+diode-join` lists the lowest metal on which each partition input's diode
+joins its gate.
 
 Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
@@ -135,27 +137,30 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
-- Release 1.1: `make signoff` from a clean clone of 0541918 or later,
-  then `signoff run --release` at both levels. Run 26 stopped before the
+- Release 1.1: `make signoff` from a clean clone of 25f52f6 or later,
+  then `signoff run --release` at both levels. Run 28 did not reach the
   top's sign-off.
-- The top is not signed off. With the incremental ECO (run 26) the three
-  configuration nets to strip 2 keep the main route's short wires, but 8
-  pins in tap FIFOs 0 and 1, on nets that the ECO rerouted, miss the
-  1 ns edge (worst 1.173 ns), since nothing repairs after the reroute.
-  Four fixes have now missed it (runs 18, 19, 22, 26), and it stands in
-  `signoff/pending`. The full redraw of runs 18 to 24 detoured the
-  configuration nets in its own global route (record *Configuration net
-  detours*).
-- Run 26's top misses hold at the fast corner by 19 ps at one input of
-  tap FIFO 1 (`tap1_data[42]`). Its setup slack is +0.155 ns.
-- The incremental ECO moved the wiring of 1,287 untouched nets in run
-  26, 855 of them outside the gcells of the touched nets' guides, and it
-  took 5,346 s against the full redraw's 2,204 s.
-- The stricter antenna deck (`make antenna-strict`) fails on run 26's
-  top GDS with 56 markers, 26 over a ratio of 220, worst 288.3 on Metal4
-  inside `u_strip3` (74, 56 and 426.5 on run 23's). The partition's input
-  diodes sit a median 58 um from their gates, so some join above the
-  layer that carries the top's wire (runs record *Release 1.1*).
+- The top is not signed off. Run 26 left 8 pins in tap FIFOs 0 and 1
+  over the 1 ns edge (worst 1.173 ns) and a hold miss of 19 ps at
+  `tap1_data[42]`, on nets that its ECO rerouted after repair. Setup
+  repair had sized cells that legalising then moved up to 241 um, which
+  left weak drivers on long inputs. The ECO now runs later rounds, each on
+  a separate extraction of the last round's routes, which size those
+  drivers and repair hold and reroute only what they change (run 27).
+  They have not yet run on a full route without cells put back. Four fixes
+  have missed the slew so far (runs 18, 19, 22, 26), and it stands in
+  `signoff/pending`.
+- The top's ECO is slow: 5,346 s in run 26, and in run 28 its first
+  round's detailed route had not ended after 50 minutes. The time goes
+  into the tiles over tap FIFOs 0 and 1, where Metal3 and Metal5 are full. In run 26 it moved the wiring of 1,287 untouched nets,
+  855 of them outside the gcells of the touched nets' guides.
+- The stricter antenna deck (`make antenna-strict`) failed on run 26's
+  top GDS with 56 markers, 26 over a ratio of 220, worst 288.3. The
+  partition's input diodes now abut their gates and 221 of 228 join them
+  on Metal3 or below (171 joined on Metal4 or Metal5 in run 26). On run 28's
+  route before the ECO, the strict deck marks one gate inside the
+  partitions, at 205.6, and 46 top gates over 220 that the ECO's antenna
+  rounds are there to repair. The deck has not run on a final GDS since.
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
