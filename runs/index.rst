@@ -305,7 +305,7 @@ deck on the GDS.
    * - 28
      - a667cf3, then 25f52f6
      - both levels
-     - ``make signoff`` from a clean clone: partition release run PASS (+0.364 / +0.052 ns); top routed, still in its first ECO round when recorded
+     - ``make signoff`` from a clean clone: partition release run PASS (+0.364 / +0.052 ns); top routed, first ECO round done (flow: setup -0.116 ns, hold +0.053 ns), in its second round when recorded
      - 
      - 
      - 

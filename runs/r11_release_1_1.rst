@@ -392,11 +392,29 @@ The top's ECO read this before its first round:
     eco: round 1, 228 cells new, resized or moved, 431 nets touched, 391 wires removed
 
 Its detailed route went from 5,930 violations after the first iteration
-to 1,116, 905, 105 and 90, and then worked on in its sixth iteration with
-one thread busy for over 20 minutes. The run was still there when this record was written, and it
-ends with the working session, so the top's later rounds, its final
+to 1,116, 905, 105 and 90, stayed in the sixth iteration with one thread
+busy for about 50 minutes, and then reached 0. The antenna rounds found
+28, 2 and 0 nets over, each routed to 0 violations. The second round then
+read the first round's routes in a session of its own:
+
+::
+
+    round2 setup -0.116 ns
+    round2 hold 0.053 ns
+    round2 electrical violations 8
+    eco: 4 drivers sized up for edges over 0.85 ns
+    eco: 0 nets buffered after a driver of the largest size
+    eco: round 2, 21 cells new, resized or moved, 50 nets touched, 0 wires removed
+
+The setup figure is the flow's extraction after the first round, where
+run 26 read +0.135 ns, so the second round also repairs setup. The run
+was in the second round's detailed route when this record was written,
+and it ends with the working session, so the top's last rounds, its final
 databases, its sign-off and release run, the project's own checks and the
-strict deck on the final GDS did not run.
+strict deck on the final GDS did not run. The second round removed no
+wire: the nets that it touched had none left when it came to remove
+them, as in the partition's second round, which was not looked into
+further.
 
 The strict deck was run by hand on a GDS streamed from run 28's routed
 top ahead of the ECO (``9_route.def`` with the partition's final GDS, no
@@ -430,11 +448,10 @@ Still open
   from a clean clone of 25f52f6 or later, and then the top's release run.
   At about 100 minutes for the top's route and first ECO round alone, a
   clean run needs about four and a half hours.
-- The top's later ECO rounds (slow edges, hold) have run only in run 27's
-  trials on run 26's route, with cells put back. Without putting back, the
-  first round in run 26 left 8 slow pins and a hold miss of 19 ps, which
-  the second round is meant to repair. Run 28 will show whether they
-  converge.
+- The top's later ECO rounds: run 28's first round ended at setup
+  -0.116 ns on the flow's extraction, with 8 electrical violations and
+  hold +0.053 ns, and its second round had not ended. Whether the rounds
+  converge to a passing sign-off is open.
 - The top's setup, hold and slew in its sign-off, flat timing and the
   flat clock skew on a route with the partition's new diodes.
 - The top's ECO took 5,346 s in run 26 and longer in run 28, against

@@ -14,9 +14,11 @@ SRAMs.
 (run 24): SIGNOFF PASS at the partition (`hmg_strip`) and SIGNOFF OPEN at
 the top (`jadraque_hmg`), on 11 slow edges. Release 1.1 has not been made.
 Its second attempt, `make signoff` from a clean clone (run 28, a667cf3
-and then 25f52f6), gave the rebuilt partition SIGNOFF PASS in its release run (setup
-+0.364 ns, hold +0.052 ns), with each input diode now beside its gate, and
-was still in the top's incremental ECO when last recorded. The top's
+and then 25f52f6), gave the rebuilt partition SIGNOFF PASS in its
+release run (setup +0.364 ns, hold +0.052 ns), with each input diode now beside its gate, and
+was in the second round of the top's incremental ECO when last recorded
+(after the first round, setup -0.116 ns, hold +0.053 ns and 8 electrical
+violations on the flow's extraction). The top's
 latest sign-off figures are run 26's (timing and electrical only): setup
 +0.155 ns, hold -0.019 ns at one input of tap FIFO 1, and 8 pins over the
 1 ns edge in tap FIFOs 0 and 1 (worst 1.173 ns), which stand in
@@ -147,11 +149,11 @@ runs record *Release 1.0* holds the verdicts and figures.
   left weak drivers on long inputs. The ECO now runs later rounds, each on
   a separate extraction of the last round's routes, which size those
   drivers and repair hold and reroute only what they change (run 27).
-  They have not yet run on a full route without cells put back. Four fixes
+  Run 28's second round had not ended when recorded. Four fixes
   have missed the slew so far (runs 18, 19, 22, 26), and it stands in
   `signoff/pending`.
-- The top's ECO is slow: 5,346 s in run 26, and in run 28 its first
-  round's detailed route had not ended after 50 minutes. The time goes
+- The top's ECO is slow: 5,346 s in run 26, and about 90 minutes for
+  run 28's first round. The time goes
   into the tiles over tap FIFOs 0 and 1, where Metal3 and Metal5 are full. In run 26 it moved the wiring of 1,287 untouched nets,
   855 of them outside the gcells of the touched nets' guides.
 - The stricter antenna deck (`make antenna-strict`) failed on run 26's
