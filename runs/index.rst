@@ -305,13 +305,23 @@ deck on the GDS.
    * - 28
      - a667cf3, then 25f52f6
      - both levels
-     - ``make signoff`` from a clean clone: partition release run PASS (+0.364 / +0.052 ns); top routed, first ECO round done (flow: setup -0.116 ns, hold +0.053 ns), in its second round when recorded
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ``make signoff`` from a clean clone, stopped by a session's end in the top's second ECO round and carried on from its saved stages: partition release run PASS (+0.364 / +0.052 ns); top sign-off FAIL on its pending row alone, which nothing failed under
+     - +0.131
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 554,479
+   * - 29
+     - c8adfba, then 190a3a4 (release 1.1)
+     - both levels, the top's figures
+     - ``make signoff`` from a clean clone, then the release runs: SIGNOFF PASS at both levels
+     - +0.131
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 554,479
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -321,7 +331,7 @@ rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
-and 24) and *Release 1.1* (runs 25 to 28), with *Configuration net detours*
+and 24) and *Release 1.1* (runs 25 to 29), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

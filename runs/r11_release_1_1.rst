@@ -1,16 +1,18 @@
 Release 1.1
 ===========
 
-Runs 25 to 28. Run 25 is a set of trials on run 24's databases: the
+Runs 25 to 29. Run 25 is a set of trials on run 24's databases: the
 partition with its input diodes (built from run 24's clock tree in a
 working folder), the partition's antenna figures read by the top, and the
 incremental ECO on run 24's routed top. Run 26 is ``make signoff`` from a
 clean clone of cf14b5e (build/ empty), with the specification's locked
 limits beside the clone so that the sign-off compared them. It stopped
 writing the top's final abstract. Run 27 is a set of trials on run 26's
-databases, and run 28 is ``make signoff`` again from a clean clone, which
-was still in the top's ECO when this record was written. Release 1.1 has
-not been made, and the design is not signed off.
+databases. Run 28 is ``make signoff`` again from a clean clone; the end of
+a working session stopped it in the top's ECO, and it was carried on in
+the same build folder from its saved stages. Run 29 is ``make signoff``
+from a clean clone once more, uninterrupted, and is release 1.1: SIGNOFF
+PASS at both levels, with the release runs passing.
 
 Antennas across the partitions' edges
 -------------------------------------
@@ -407,14 +409,108 @@ read the first round's routes in a session of its own:
     eco: round 2, 21 cells new, resized or moved, 50 nets touched, 0 wires removed
 
 The setup figure is the flow's extraction after the first round, where
-run 26 read +0.135 ns, so the second round also repairs setup. The run
-was in the second round's detailed route when this record was written,
-and it ends with the working session, so the top's last rounds, its final
-databases, its sign-off and release run, the project's own checks and the
-strict deck on the final GDS did not run. The second round removed no
-wire: the nets that it touched had none left when it came to remove
-them, as in the partition's second round, which was not looked into
-further.
+run 26 read +0.135 ns, so the second round also repairs setup. The working
+session ended in the second round's antenna routing, which stopped the run.
+The second round had not yet saved anything, so ``9_eco.odb`` still held
+the first round's result.
+
+Run 28 went on in the next session, in the same clone and build folder,
+brought to c8adfba (records only; the flow's files are those of 25f52f6,
+so every stage key stayed). The second and third rounds and the last
+extraction were started by hand with the same commands as the loop at the
+end of ``flow/eco.tcl`` (``ECO_ROUND=2``, ``3`` and ``after`` with
+``flow/eco_round.tcl``, 8 threads), and ``make signoff`` then went on from
+the saved ECO database. The second round's log was rewritten by that
+second start.
+
+::
+
+    eco: round 2, 21 cells new, resized or moved, 50 nets touched, 0 wires removed
+    round3 setup -0.657 ns
+    round3 hold 0.080 ns
+    round3 electrical violations 5
+    eco: 1 drivers sized up for edges over 0.85 ns
+    eco: 1 nets buffered after a driver of the largest size
+    eco: round 3, 10 cells new, resized or moved, 20 nets touched, 19 wires removed
+    eco: antenna round 1, 0 nets over
+    after setup 0.107 ns
+    after hold 0.080 ns
+    after electrical violations 3
+
+The second round (2 cells sized for setup, 15 hold buffers, 4 drivers
+sized) routed to 0 violations in 18 minutes. Legalisation moved one of its
+cells 302.6 um, and its reroute left a 1.85 ns edge at
+``u_tap_fifo1.strip_data[16]_reg/D`` (driver ``u_tap_fifo1._412_``) and
+setup at -0.657 ns on that path. The third round sized that driver,
+buffered its net, sized 10 cells on the path, and routed to 0 violations
+in 4 minutes. After it the flow's extraction reads no slew or capacitance
+miss. The three electrical violations left there are fanout over 8 at
+``wire8159`` (21), ``fanout8211`` (9) and ``wire8172`` (9), where the
+flow counts the antenna diodes on the net (17, 6 and 5 of them). The
+sign-off's fanout check passes. The third round is the last that
+``eco_rounds`` allows, and it changed cells, so no round after it
+confirmed that nothing was left to repair; only the extraction after it
+and the sign-off judge it.
+
+The second round again found no wire on any of its 50 touched nets. The
+third round, which added one buffer and sized cells, removed 19 wires of
+20. The rounds that insert hold buffers are the ones that find no wire.
+This was not traced in the tools' source. The sign-off's routing and LVS
+checks pass on the result.
+
+``make signoff`` then wrote the top's final databases and views and ran
+both sign-offs:
+
+::
+
+    SIGNOFF PASS hmg_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  electrical   37 of 38 items passed, 95 s
+            fail pending/*: nothing fails under the pending row jadraque_hmg:electrical: remove the row
+    PASS  slack        84 of 84 items passed, 97 s
+
+::
+
+    PASS  drc          3 of 3 items passed, 2879 s
+    figures: ... power_mw=349.8 period_ns=7.142 setup_slack_ns=0.13108 hold_slack_ns=0.08049 ...
+    SIGNOFF FAIL jadraque_hmg (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+The only failing item at the top is the pending row itself, which the
+sign-off asks to remove, since every slew, capacitance and fanout item
+passes. Commit 190a3a4 empties ``signoff/pending``. The top's release run
+in this clone had started before the sign-off with ``--record`` had written
+the top's figures, and it failed on that row and on the record check (12
+figures not yet in ``runs/signoff.csv``), with every other check passing,
+DRC and LVS included (setup +0.131 ns, hold +0.080 ns). Brought to
+190a3a4, the same clone's top release run gave SIGNOFF PASS (595 s, 31
+checks passed). Run 28's own ``make signoff`` still ended in FAIL at the
+top, on the row, so it is not the release.
+
+The project's own checks and the total drop (VDD_MRG 1.168%, VSS 1.249%
+and VDD_AON 0.539% at 1.25 times the full-rate power) all passed in the
+same ``make signoff``: the
+floorplan and scan check, the flat clock check (insertion 3.312 ns slow
+and 1.546 ns fast, skew 0.664 ns slow and 0.324 ns fast), flat timing in
+four modes and three corners (worst setup +0.103 ns, hold +0.066 ns), the
+four netlist simulations (scan, unknowns after reset, power-off, BIST),
+the clamp check and the strict deck's failing case. The strict deck on
+the final GDS:
+
+::
+
+    rule              markers  over 220
+    Ant.b_Metal3            2         0
+    Ant.b_Metal4            2         0
+    Ant.b_Metal5            2         0
+    Ant.b_TopMetal1         2         0
+    Ant.b_TopMetal2         2         0
+    total 10 markers, 0 over 220
+    worst ratio 205.6 (Ant.b_Metal3 at 797.895,93.265)
+
+The one gate left is the partition gate at 205.6 seen before the ECO,
+inside ``u_strip0`` near its south edge. ``make eco-wire-diff`` on run
+28's databases: of 24,346 nets, the ECO's rounds touched 514, and 1,245
+untouched nets changed their wiring, 754 of them outside the gcells of
+the touched nets' guides (run 26: 1,287 and 855).
 
 The strict deck was run by hand on a GDS streamed from run 28's routed
 top ahead of the ECO (``9_route.def`` with the partition's final GDS, no
@@ -441,24 +537,127 @@ had no top gate over 220), so these markers stand only for the route
 before the ECO. The strict deck has not run on a final GDS with the new
 diodes.
 
+Run 29: release 1.1
+-------------------
+
+``make signoff`` started at 20:46 from a clean clone of c8adfba (build/
+empty, the build folder a link to an empty folder), with the locked limits
+beside the clone, on 8 threads a stage. Run 28's sign-off had shown that
+nothing failed under the pending row, so commit 190a3a4 emptied
+``signoff/pending``, and the clone was brought to it at 22:16, while the
+top was in its ECO, after the partition's release run (the file held
+no row of the partition) and before the other sign-off runs. It is in no
+stage key, and no stage was redone.
+
+The run repeated run 28 stage for stage: the partition's GDS has the same
+MD5 (6b93872c...), and the top's global route, detailed route and ECO
+rounds logged the same counts, and the top's final GDS has the same MD5
+as run 28's (b811a30c...). The top's ECO took 6,220 s over its three
+rounds and the extraction after them.
+
+``make signoff`` ended at 00:30 with exit 0, after 13,453 s. Its two
+sign-off runs, with ``--record``, each compared the locked limits (the
+``lock`` check passed at both levels):
+
+::
+
+    PASS  electrical   28 of 28 items passed, 42 s
+    PASS  slack        63 of 63 items passed, 45 s
+    PASS  drc          3 of 3 items passed, 723 s
+    figures: ... power_mw=78.544 period_ns=7.142 setup_slack_ns=0.36407 hold_slack_ns=0.051599 ...
+    SIGNOFF PASS hmg_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  electrical   37 of 37 items passed, 96 s
+    PASS  slack        84 of 84 items passed, 101 s
+    PASS  drc          3 of 3 items passed, 2766 s
+    figures: ... power_mw=349.8 period_ns=7.142 setup_slack_ns=0.13108 hold_slack_ns=0.08049 ...
+    SIGNOFF PASS jadraque_hmg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every item of both sign-off reports reads as in run 28, and only the RTL
+simulation's run time differs among the figures. The project's own checks
+passed in the same run, with the figures given for run 28 above: the
+floorplan and scan check at both levels, the flat clock check (skew
+0.664 ns slow, 0.324 ns fast; insertion 3.312 ns and 1.546 ns), flat
+timing in four modes and three corners (setup +0.103 ns, hold +0.066 ns),
+the four netlist simulations on the final netlists (scan 217 s, unknowns
+after reset 49 s, power-off 245 s, BIST 37 s), the clamp check on the
+database and the netlist, the strict deck's failing cases, and ``make
+ir-total`` (VDD_MRG 1.168%, VSS 1.249%, VDD_AON 0.539% at 1.25 times).
+``make antenna-strict`` on the final GDS: 10 markers, none over 220,
+worst 205.6 on Metal3 at (797.895, 93.265), inside ``u_strip0``.
+
+The release runs:
+
+::
+
+    SIGNOFF PASS hmg_strip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jadraque_hmg: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run (301 s) started once the top had its clock
+tree, so the partition's databases were final; its record check compared
+the partition's figures with those committed in ``runs/signoff.csv``,
+which equal this run's. The top's release run (556 s) started once
+``make signoff``'s sign-off of the top had written its figures, and its
+record check compared them. ``make eco-wire-diff``, ``make pictures``
+and ``make ir-maps`` then ran in the clone on run 29's databases: the
+ECO's rounds touched 514 of 24,346 nets, and 1,245 untouched nets changed
+their wiring, 754 outside the gcells of the touched nets' guides. The
+layout pictures and the IR maps in runs/ are from run 29.
+
+The commit that holds these records, ``runs/signoff.csv`` as ``--record``
+wrote it and the README is tagged ``release-1.1``. It differs from
+190a3a4 only in runs/ and the README. ``make handoff`` runs in the clone
+on that commit, so that its manifests name a clean tree.
+
+Margins
+-------
+
+None of the margins that release 1.0 held got worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 24 (release 1.0)
+     - Run 29 (release 1.1)
+   * - Setup, sign-off (slow, func)
+     - +0.013 ns, ``u_power.isolate_reg/Q`` to ``u_bist_seq.fail_q[12]_reg/D``
+     - +0.131 ns, ``tap3_valid`` to ``u_tap_fifo3.strip_data[29]_reg/D``
+   * - Hold, sign-off (fast)
+     - +0.031 ns (shift), ``u_tap_fifo3.row[10]_reg/Q`` to ``u_tap_fifo2.row[3]_reg/SCD``
+     - +0.080 ns (func), ``u_tap_fifo0.gen_ring[7].entry_data[42]_reg/Q`` to ``u_tap_fifo0.strip_data[40]_reg/SCD``
+   * - Setup, flat (slow, func)
+     - +0.040 ns, ``hgt0_ready`` to ``u_out_fifo0.hgt_data[15]_reg``
+     - +0.103 ns, ``tap3_valid`` to ``u_tap_fifo3.strip_data[29]_reg``
+   * - Hold, flat (fast, func)
+     - +0.038 ns, ``u_tap_fifo3.row[10]_reg`` to ``u_tap_fifo2.row[3]_reg``
+     - +0.066 ns, ``u_out_fifo3.hgt_data[8]_reg`` to ``hgt3_data[8]``
+   * - Flat clock skew (slow)
+     - 0.681 ns
+     - 0.664 ns
+   * - Worst slew at the top (slow)
+     - 1.687 ns at ``u_strip2/cfg_coef1[17]`` (11 pins over)
+     - 0.855 ns at ``u_tap_fifo1.strip_data[16]_reg/SCE``
+
+The ECO gained the setup margin by sizing only: its first round's setup
+repair and the later rounds' sizing of the drivers that legalisation had
+left slow. The worst setup path is now a tap input into its FIFO's strip
+register, the path that the third round repaired.
+
 Still open
 ----------
 
-- Release 1.1: run 28's ``make signoff`` must be run again to its end,
-  from a clean clone of 25f52f6 or later, and then the top's release run.
-  At about 100 minutes for the top's route and first ECO round alone, a
-  clean run needs about four and a half hours.
-- The top's later ECO rounds: run 28's first round ended at setup
-  -0.116 ns on the flow's extraction, with 8 electrical violations and
-  hold +0.053 ns, and its second round had not ended. Whether the rounds
-  converge to a passing sign-off is open.
-- The top's setup, hold and slew in its sign-off, flat timing and the
-  flat clock skew on a route with the partition's new diodes.
-- The top's ECO took 5,346 s in run 26 and longer in run 28, against
-  2,204 s for the full redraw, mostly in detailed routing over tap FIFOs 0
-  and 1, where Metal3 and Metal5 are full.
-- Untouched nets that the router moved outside the touched gcells (855 in
-  run 26).
-- The strict deck on a final top GDS with the partition's new diodes.
+- The top's ECO took 6,220 s in run 29, most of it in its first
+  round's detailed route, which spent about 50 minutes in one iteration
+  with one thread busy over tap FIFOs 0 and 1.
+- The router is not held to the gcells of the touched nets: 754 untouched
+  nets changed their wiring outside them in run 29 (855 in run 26).
+- The ECO's third round, its last, still changed 10 cells, and no round
+  after it confirmed that nothing was left; only the extraction after it
+  and the sign-off judge it.
+- The rounds that insert hold buffers find no wire on the nets they
+  touch. This was not traced.
+- The flow's extraction counts antenna diodes as fanout (three drivers
+  over 8 after run 28's and run 29's ECO), where the sign-off's fanout
+  check passes.
 - ``flow/eco_procs.tcl`` still takes ``eco_max_move``, which no level now
   sets, since both trials of it lost the setup repair.

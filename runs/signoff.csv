@@ -2,31 +2,31 @@ name,figure,value
 hmg_strip,bench_mpix_per_s,560.07
 hmg_strip,bench_workload_from_ns,5817.2
 hmg_strip,bench_workload_to_ns,88493
-hmg_strip,cell_area_um2,422316
+hmg_strip,cell_area_um2,424444
 hmg_strip,core_area_um2,1.26595e+06
 hmg_strip,die_area_um2,1.29431e+06
 hmg_strip,excepted_endpoints,0
 hmg_strip,exceptions,10
-hmg_strip,hold_slack_ns,0.038196
+hmg_strip,hold_slack_ns,0.051599
 hmg_strip,period_ns,7.142
-hmg_strip,power_mw,78.3683
-hmg_strip,setup_slack_ns,0.347623
+hmg_strip,power_mw,78.5436
+hmg_strip,setup_slack_ns,0.36407
 hmg_strip,synth_cells,16312
 hmg_strip,timed_endpoints,20635
-hmg_strip,wire_length_um,1.15047e+06
+hmg_strip,wire_length_um,1.16783e+06
 jadraque_hmg,bench_mpix_per_s,560.07
 jadraque_hmg,bench_workload_from_ns,5817.2
 jadraque_hmg,bench_workload_to_ns,88493
-jadraque_hmg,cell_area_um2,554395
+jadraque_hmg,cell_area_um2,554479
 jadraque_hmg,core_area_um2,6.53725e+06
 jadraque_hmg,die_area_um2,6.62664e+06
-jadraque_hmg,excepted_endpoints,2426
+jadraque_hmg,excepted_endpoints,2452
 jadraque_hmg,exceptions,18
-jadraque_hmg,hold_slack_ns,0.031134
+jadraque_hmg,hold_slack_ns,0.08049
 jadraque_hmg,max_delays_ns,17.142
 jadraque_hmg,period_ns,7.142
-jadraque_hmg,power_mw,349.083
-jadraque_hmg,setup_slack_ns,0.012845
+jadraque_hmg,power_mw,349.797
+jadraque_hmg,setup_slack_ns,0.131083
 jadraque_hmg,synth_cells,14710
-jadraque_hmg,timed_endpoints,49529
-jadraque_hmg,wire_length_um,3.03427e+06
+jadraque_hmg,timed_endpoints,49542
+jadraque_hmg,wire_length_um,3.01037e+06

@@ -10,43 +10,39 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** The design is not signed off. Release 1.0 is commit 119f864
-(run 24): SIGNOFF PASS at the partition (`hmg_strip`) and SIGNOFF OPEN at
-the top (`jadraque_hmg`), on 11 slow edges. Release 1.1 has not been made.
-Its second attempt, `make signoff` from a clean clone (run 28, a667cf3
-and then 25f52f6), gave the rebuilt partition SIGNOFF PASS in its
-release run (setup +0.364 ns, hold +0.052 ns), with each input diode now beside its gate, and
-was in the second round of the top's incremental ECO when last recorded
-(after the first round, setup -0.116 ns, hold +0.053 ns and 8 electrical
-violations on the flow's extraction). The top's
-latest sign-off figures are run 26's (timing and electrical only): setup
-+0.155 ns, hold -0.019 ns at one input of tap FIFO 1, and 8 pins over the
-1 ns edge in tap FIFOs 0 and 1 (worst 1.173 ns), which stand in
-`signoff/pending`. The runs record *Release 1.1* gives the figures and
-what did not run, and *Release 1.0* the figures quoted below.
+**Status.** Release 1.1 is the commit tagged `release-1.1`, which holds
+the records of run 29, made from 190a3a4.
+From a clean clone with the specification's locked limits beside it,
+`make signoff` gave SIGNOFF PASS at the partition (`hmg_strip`) and at
+the top (`jadraque_hmg`), the project's own checks passed in the same
+run, and `signoff run signoff/NAME.toml --release` passed at both levels.
+`signoff/pending` is empty. Release 1.0 (119f864, run 24) was not signed
+off: its top missed the 1 ns edge on 11 pins. The runs record *Release
+1.1* gives the figures of runs 25 to 29, and *Release 1.0* those of runs
+23 and 24.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.348 ns, top +0.013 ns, both extracted, all modes; flat over both levels +0.040 ns, every mode | run 24: sign-off of each level, `make flat-timing` |
-| Hold, fast corner | 50 ps uncertainty | partition +0.038 ns, top +0.031 ns, flat +0.038 ns | run 24: sign-off of each level, `make flat-timing` |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.349 ns setup (slow), +0.084 ns hold (fast); aclk to clk +1.521 ns and +0.203 ns; every crossing timed at 7.142 ns | run 24, `make flat-timing` |
-| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports; partition: func, shift and bist | run 24 |
-| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | run 24, bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts); 78,249 cells over both levels | run 24, sign-off |
-| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | run 24, `make checks` and sign-off goals |
-| Channels | at most 40 um | 39.84 um | run 24, `make checks` |
-| Clock insertion | at most 5.1 ns, flat | 3.308 ns slow, 1.535 ns fast | run 24, `make clock-check` |
-| Clock skew | at most 0.7 ns, flat | 0.681 ns slow, 0.324 ns fast | run 24, `make clock-check` |
-| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.68%, VSS 0.36%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.67%; both levels at 1.25 times: VDD_MRG 1.166%, VSS 1.287%, VDD_AON 0.540% | run 24: sign-off of each level, `make ir-total` |
-| Slew, slow corner | 1 ns | partition met; top 11 pins over (9 typical, 6 fast), worst 1.687 ns at `u_strip2/cfg_coef1[17]` (missed); run 26 top 8 pins over, worst 1.173 ns at `u_tap_fifo1._650_/B` (missed) | run 24, sign-off; run 26, sign-off timing and electrical only |
-| Antennas | check_antennas clean | both levels pass; stricter deck on the top: 74 markers, 56 over a ratio of 220, worst 426.5 on Metal3 (missed); run 26 with the partition's input diodes: 56 markers, 26 over 220, worst 288.3 on Metal4 (missed); run 28 with the diodes beside their gates, route before the ECO: inside the partitions one gate at 205.6 (final GDS not checked) | run 24, sign-off; `make antenna-strict` on runs 23 and 26; the same deck by hand on run 28 |
-| DRC, LVS | clean | both levels 0 markers, LVS clean | run 24, sign-off |
-| Power | | 78.4 mW a partition over the full-rate window; 349.1 mW the whole block | run 24, sign-off |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 24 |
-| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 24, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 27 of 30 with 1 set aside, 19 of 20 (the `hmg_march` compare mutant is caught) | run 24, sign-off |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.364 ns, top +0.131 ns, both extracted, all modes; flat over both levels +0.103 ns, every mode | run 29: sign-off of each level, `make flat-timing` |
+| Hold, fast corner | 50 ps uncertainty | partition +0.052 ns, top +0.080 ns, flat +0.066 ns | run 29: sign-off of each level, `make flat-timing` |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.013 ns setup (slow), +0.136 ns hold (fast); aclk to clk +1.706 ns and +0.181 ns; every crossing timed at 7.142 ns | run 29, `make flat-timing` |
+| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports; partition: func, shift and bist | run 29 |
+| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | run 29, bench `+test=workload` |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts); 78,249 cells over both levels, buffers and ties aside | run 29, sign-off |
+| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | run 29, `make checks` and sign-off goals |
+| Channels | at most 40 um | 39.84 um | run 29, `make checks` |
+| Clock insertion | at most 5.1 ns, flat | 3.312 ns slow, 1.546 ns fast | run 29, `make clock-check` |
+| Clock skew | at most 0.7 ns, flat | 0.664 ns slow, 0.324 ns fast | run 29, `make clock-check` |
+| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.69%, VSS 0.35%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.65%; both levels at 1.25 times: VDD_MRG 1.168%, VSS 1.249%, VDD_AON 0.539% | run 29: sign-off of each level, `make ir-total` |
+| Slew, slow corner | 1 ns (0.5952 ns at SRAM inputs) | both levels met: partition worst 0.506 ns at an SRAM input, top worst 0.855 ns at `u_tap_fifo1.strip_data[16]_reg/SCE` | run 29, sign-off |
+| Antennas | check_antennas clean; the stricter deck at most 220 | both levels pass; stricter deck on the top's final GDS: 10 markers, none over 220, worst 205.6 on Metal3 (one gate inside `u_strip0`) | run 29, sign-off and `make antenna-strict` |
+| DRC, LVS | clean | both levels 0 markers, LVS clean | run 29, sign-off |
+| Power | | 78.54 mW a partition over the full-rate window; 349.8 mW the whole block | run 29, sign-off |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at each level; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 29 |
+| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 29, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30 with 1 set aside, 19 of 20 | run 29, sign-off |
 
 **RTL freeze.** The RTL was frozen at commit 1949101. One change came
 after it, in 462d8a9: the tap FIFO and the alignment controller compare
@@ -116,6 +112,30 @@ Each own check has a target that shows it failing on a damaged input:
 flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses
 antenna-strict-refuses`.
 
+## Release 1.1
+
+Release 1.1 is the commit tagged `release-1.1`. Run 29 is `make signoff`
+from a clean clone of c8adfba (build/ empty), with the specification's
+locked limits beside the clone, so that each sign-off compared them. The
+clone was brought to 190a3a4, which only empties `signoff/pending`, while
+the top was in its ECO, after the partition's release run and before the
+other sign-off runs; no stage key changed.
+`make signoff` ran in 13,453 s and exited 0. `signoff run signoff/NAME.toml
+--release` ran at the partition once its databases were final, and at
+the top once `make signoff`'s own sign-off of the top had written its
+figures.
+
+| Level | `make signoff` | Release run | Time (s) |
+|---|---|---|---|
+| `hmg_strip` | SIGNOFF PASS | SIGNOFF PASS | 301 |
+| `jadraque_hmg` | SIGNOFF PASS | SIGNOFF PASS | 556 |
+
+The commit tagged `release-1.1` holds the run's records, `runs/signoff.csv`
+as `--record` wrote it, and this README, and differs from 190a3a4 only in
+`runs/` and the README. `make handoff` runs in the clone on that commit,
+so that its manifests name a clean tree. The runs record *Release 1.1* holds the verdicts
+and figures.
+
 ## Release 1.0
 
 Release 1.0 is commit 119f864, and it is not signed off. From a clean
@@ -139,30 +159,20 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
-- Release 1.1: `make signoff` from a clean clone of 25f52f6 or later,
-  then `signoff run --release` at both levels. Run 28 did not reach the
-  top's sign-off.
-- The top is not signed off. Run 26 left 8 pins in tap FIFOs 0 and 1
-  over the 1 ns edge (worst 1.173 ns) and a hold miss of 19 ps at
-  `tap1_data[42]`, on nets that its ECO rerouted after repair. Setup
-  repair had sized cells that legalising then moved up to 241 um, which
-  left weak drivers on long inputs. The ECO now runs later rounds, each on
-  a separate extraction of the last round's routes, which size those
-  drivers and repair hold and reroute only what they change (run 27).
-  Run 28's second round had not ended when recorded. Four fixes
-  have missed the slew so far (runs 18, 19, 22, 26), and it stands in
-  `signoff/pending`.
-- The top's ECO is slow: 5,346 s in run 26, and about 90 minutes for
-  run 28's first round. The time goes
-  into the tiles over tap FIFOs 0 and 1, where Metal3 and Metal5 are full. In run 26 it moved the wiring of 1,287 untouched nets,
-  855 of them outside the gcells of the touched nets' guides.
-- The stricter antenna deck (`make antenna-strict`) failed on run 26's
-  top GDS with 56 markers, 26 over a ratio of 220, worst 288.3. The
-  partition's input diodes now abut their gates and 221 of 228 join them
-  on Metal3 or below (171 joined on Metal4 or Metal5 in run 26). On run 28's
-  route before the ECO, the strict deck marks one gate inside the
-  partitions, at 205.6, and 46 top gates over 220 that the ECO's antenna
-  rounds are there to repair. The deck has not run on a final GDS since.
+- The top's ECO is slow: 6,220 s in run 29, most of it in its first
+  round's detailed route, which spent about 50 minutes in one iteration
+  with one thread busy over tap FIFOs 0 and 1, where Metal3 and Metal5 are
+  full. Its reroutes moved the wiring of 1,245 untouched nets, 754 of them
+  outside the gcells of the touched nets' guides (run 29, `make
+  eco-wire-diff`): the router is not held to those gcells.
+- The top's ECO ends after its third round (`eco_rounds 3`), which in
+  run 29 still changed 10 cells, so no round after it confirmed that
+  nothing was left to repair; the extraction after it and the sign-off
+  judge the result. The rounds that insert hold buffers find no wire left
+  on the nets they touch, which was not traced in the tools' source.
+- The flow's extraction after the top's ECO counts antenna diodes as
+  fanout, so it reports three drivers over the fanout of 8 (worst
+  `wire8159`, 21 with 17 diodes); the sign-off's fanout check passes.
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
