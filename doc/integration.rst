@@ -97,9 +97,9 @@ so they hold only when the neighbours' link registers are clocked at that
 same arrival. The neighbours must match it within 0.3 ns at every corner,
 which is the window that the block itself keeps between its port registers
 and their mean. The sign-off measured the mean arrival on the routed top
-(run 24 of the run table, release 1.0, with its own extraction; the
+(run 29 of the run table, release 1.1, with its own extraction; the
 register nearest the mean stands as the reference), from the block's clock
-pin. In run 24 the port registers lie within 0.220 ns of their mean
+pin. In run 29 the port registers lie within 0.207 ns of their mean
 arrival.
 
 .. list-table::
@@ -109,14 +109,14 @@ arrival.
      - ``clk`` (ns)
      - ``s_axi_aclk`` (ns)
    * - slow (1.08 V, 125 C)
-     - 2.886
-     - 2.949
+     - 2.909
+     - 2.932
    * - typical (1.2 V, 25 C)
-     - 1.850
-     - 1.881
+     - 1.867
+     - 1.869
    * - fast (1.32 V, -40 C)
-     - 1.268
-     - 1.313
+     - 1.282
+     - 1.304
 
 A neighbour's link registers, and the AXI4-Lite master's registers for
 ``s_axi_aclk``, are to be clocked within 0.3 ns of these at each corner.
@@ -142,10 +142,13 @@ Each level is delivered as a folder of its own, ``hmg_strip`` for the
 partition and ``jadraque_hmg`` for the top. ``make handoff`` writes both
 into ``build/handoff/`` from the level's final database, the whole
 sign-off run of the level and the simulations of the final netlists.
-Nothing is rebuilt by it. The hand-off of release 1.0 comes from commit
-119f864, built by ``make signoff`` from a clean clone (run 24), with 19
-files and the manifest for the partition and 22 and the manifest for
-the top. In the table, LEVEL stands for the name of the
+Nothing is rebuilt by it. The hand-off of release 1.1 comes from the
+commit tagged ``release-1.1``, built by ``make signoff`` from a clean clone
+(run 29), with 19 files and the manifest for the partition and 22 and the
+manifest for the top. Each manifest names that commit and a clean tree,
+and gives the verdict of the level's sign-off in ``make signoff``
+(SIGNOFF PASS, not a release run: the release runs wrote their reports to
+folders of their own). Release 1.0 (119f864, run 24) had the same files. In the table, LEVEL stands for the name of the
 level and MODE for a mode of it.
 
 .. list-table::

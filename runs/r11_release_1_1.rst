@@ -605,8 +605,20 @@ layout pictures and the IR maps in runs/ are from run 29.
 
 The commit that holds these records, ``runs/signoff.csv`` as ``--record``
 wrote it and the README is tagged ``release-1.1``. It differs from
-190a3a4 only in runs/ and the README. ``make handoff`` runs in the clone
-on that commit, so that its manifests name a clean tree.
+190a3a4 only in runs/ and the README. ``make handoff`` then ran in the
+clone on that commit (4 s):
+
+::
+
+    handoff hmg_strip: 19 files and the MANIFEST, sign-off PASS release false
+    handoff jadraque_hmg: 22 files and the MANIFEST, sign-off PASS release false
+
+Each manifest names commit 03111d1 and a clean tree. Its verdict is that
+of the level's sign-off in ``make signoff``, since the release runs wrote
+their reports to folders of their own. The integration notes' clock
+arrivals (*Links*) were brought to run 29 after the tag: the mean
+arrivals at the port registers are 2.909, 1.867 and 1.282 ns on ``clk``
+at the slow, typical and fast corners (run 24: 2.886, 1.850 and 1.268).
 
 Margins
 -------

@@ -132,8 +132,13 @@ figures.
 
 The commit tagged `release-1.1` holds the run's records, `runs/signoff.csv`
 as `--record` wrote it, and this README, and differs from 190a3a4 only in
-`runs/` and the README. `make handoff` runs in the clone on that commit,
-so that its manifests name a clean tree. The runs record *Release 1.1* holds the verdicts
+`runs/` and the README. `make handoff` then ran in the clone on that
+commit and collected 19 files and a manifest for the partition and 22 and
+a manifest for the top; each manifest names the tagged commit and a clean
+tree, with the level's `make signoff` verdict (SIGNOFF PASS, release
+false, since the release runs wrote their reports to folders of their
+own). The clock arrivals in the integration notes (*Links*) were brought
+to run 29 after the tag. The runs record *Release 1.1* holds the verdicts
 and figures.
 
 ## Release 1.0
