@@ -133,7 +133,7 @@ $(BUILD)/$(1)/final/$(1).lef: $(BUILD)/$(1)/handoff.key $(BUILD)/$(1)/6_final.gd
 	@mkdir -p $(BUILD)/$(1)/final
 	$$(call RUN,$(1),final_lef,VIEW_STAGE=6_final VIEWS=$(BUILD)/$(1)/final $(OPENROAD) flow/views.tcl)
 	$$(foreach corner,slow typ fast,$$(call RUN,$(1),final_lib_$$(corner),VIEW_STAGE=6_final VIEWS=$(BUILD)/$(1)/final CORNER=$$(corner) $(OPENROAD) flow/views.tcl)$$(newline))
-	cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/final/
+	cp $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/6_final.v $(foreach corner,slow typ fast,$(BUILD)/$(1)/6_final_$(corner).spef) $(BUILD)/$(1)/final/
 	cat $$(FLOW_SDC_$(1)) > $(BUILD)/$(1)/final/$(1).sdc
 endef
 # an endpoint that one mode leaves untimed is fine if another times it; one that no mode times fails
@@ -243,12 +243,12 @@ ir-maps:
 	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/signoff/hmg_strip/ir 1.2 runs/ir/hmg_strip VDD VSS
 	$(PYTHON_EXE) scripts/ir_map.py $(BUILD)/signoff/jadraque_hmg/ir 1.2 runs/ir/jadraque_hmg VDD_AON VDD_MRG VSS
 
-# flat clock insertion and skew, both levels' netlists, slow and fast; CLOCK_STAGE=7_cts takes the top
-# with its tree and estimated parasitics
+# flat clock insertion and skew, both levels' netlists and each corner's parasitics, slow and fast;
+# CLOCK_STAGE=7_cts takes the top with its tree and estimated parasitics
 CLOCK_STAGE ?= 6_final
 CLOCK_CHECK = env CORNER=$(2) TOP=jadraque_hmg REPORT=$(BUILD)/clock_check/$(notdir $(1))_$(2).sinks \
-  NETLISTS="$(BUILD)/hmg_strip/6_final.v $(1).v" TOP_SPEF=$(1).spef \
-  BLOCK_SPEF=$(BUILD)/hmg_strip/6_final.spef INSTANCES="u_strip0 u_strip1 u_strip2 u_strip3" \
+  NETLISTS="$(BUILD)/hmg_strip/6_final.v $(1).v" TOP_SPEF=$(if $(filter 6_final,$(CLOCK_STAGE)),$(1)_$(2),$(1)).spef \
+  BLOCK_SPEF=$(BUILD)/hmg_strip/6_final_$(2).spef INSTANCES="u_strip0 u_strip1 u_strip2 u_strip3" \
   sta -no_init -no_splash -exit scripts/clock_tree_check.tcl
 clock-check: $(BUILD)/hmg_strip/6_final.odb $(BUILD)/jadraque_hmg/$(CLOCK_STAGE).odb
 	@mkdir -p $(BUILD)/clock_check

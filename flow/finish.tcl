@@ -12,9 +12,13 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
-# the platform's extraction rules hold one nominal corner, which serves both timing corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-
 report_design_area
+
+# Each corner's parasitics are extracted as the sign-off extracts them, with the kit's cut resistances and
+# the corner's capacitance scale, in a session of its own. The flat timing, the flat clock check and the
+# partition's timing views read them corner by corner.
+exec env STAGE=6_final openroad -no_init -no_splash -exit flow/extract.tcl > $reports/extract_6_final.log 2>@1
+file rename -force $build/6_final.spef $build/6_final_typ.spef
+foreach corner {slow typ fast} {
+  if {![file exists $build/6_final_$corner.spef]} { fail "no $corner parasitics in $build" }
+}

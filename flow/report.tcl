@@ -14,7 +14,7 @@ read_db $build/$stage.odb
 foreach file $mode_sdc($mode) { uplevel #0 [list source $file] }
 set_layers
 if {$stage eq "6_final"} {
-  read_spef $build/6_final.spef
+  read_spef $build/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

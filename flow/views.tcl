@@ -125,7 +125,7 @@ if {$stage ne "6_place"} {
 read_flow_sdc
 set_layers
 if {$stage eq "6_final"} {
-  read_spef $build/6_final.spef
+  read_spef $build/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }

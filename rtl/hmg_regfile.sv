@@ -87,9 +87,20 @@ module hmg_regfile (
   assign request_event = core_event[5];
   assign load_event = core_event[6];
 
-  // core reset seen in this domain, asserted at once and released on aclk
+  // Both resets are taken on aclk. s_axi_aresetn clears the ready and valid outputs at once, as the
+  // protocol asks, and every other register at an aclk edge, so that the core reads the configuration,
+  // APPLY_PENDING and the command levels as timed data. The core reset reaches this domain only through
+  // its own synchroniser, which the core reset does not clear.
+  logic register_reset_n;
   logic core_ready;
   logic core_reset;
+
+  hmg_reset_sync u_register_reset (
+    .clk(s_axi_aclk),
+    .rst_n(s_axi_aresetn),
+    .test_mode(test_mode),
+    .rst_sync_n(register_reset_n)
+  );
 
   hmg_reset_sync u_core_reset (
     .clk(s_axi_aclk),
@@ -125,12 +136,16 @@ module hmg_regfile (
   logic [15:0] write_mask;
   logic        write_low;
 
-  assign address_take = s_axi_awvalid & s_axi_awready;
-  assign data_take = s_axi_wvalid & s_axi_wready;
+  logic        awready_q;
+  logic        wready_q;
+  logic        bvalid_q;
+
+  assign address_take = s_axi_awvalid & awready_q;
+  assign data_take = s_axi_wvalid & wready_q;
   assign write_accept = (address_held | address_take) & (data_held | data_take);
   assign address_held_next = (address_held | address_take) & ~write_accept;
   assign data_held_next = (data_held | data_take) & ~write_accept;
-  assign response_next = write_accept | (s_axi_bvalid & ~s_axi_bready);
+  assign response_next = write_accept | (bvalid_q & ~s_axi_bready);
 
   assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
   assign write_data = data_held ? held_data : s_axi_wdata[15:0];
@@ -138,8 +153,8 @@ module hmg_regfile (
   assign write_mask = {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
   assign write_low = write_accept & write_strobe[0];
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       address_held <= 1'b0;
       held_word <= 10'd0;
       data_held <= 1'b0;
@@ -158,28 +173,43 @@ module hmg_regfile (
     end
   end
 
-  // handshake outputs
+  // write handshake, with the outputs as copies that s_axi_aresetn clears at once
+  logic awready_next;
+  logic wready_next;
+  logic bvalid_next;
+
+  assign awready_next = register_reset_n & ~address_held_next & ~response_next;
+  assign wready_next = register_reset_n & ~data_held_next & ~response_next;
+  assign bvalid_next = register_reset_n & response_next;
+
+  always_ff @(posedge s_axi_aclk) begin
+    awready_q <= awready_next;
+    wready_q <= wready_next;
+    bvalid_q <= bvalid_next;
+    if (!register_reset_n) begin
+      s_axi_bresp <= OKAY;
+    end else if (write_accept) begin
+      s_axi_bresp <= mapped(write_word) ? OKAY : SLVERR;
+    end
+  end
+
   always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
     end else begin
-      s_axi_awready <= ~address_held_next & ~response_next;
-      s_axi_wready <= ~data_held_next & ~response_next;
-      s_axi_bvalid <= response_next;
-      if (write_accept) begin
-        s_axi_bresp <= mapped(write_word) ? OKAY : SLVERR;
-      end
+      s_axi_awready <= awready_next;
+      s_axi_wready <= wready_next;
+      s_axi_bvalid <= bvalid_next;
     end
   end
 
   // configuration
   logic [5:0] irq_enable;
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       irq_enable <= 6'd0;
       frame_height <= 12'd480;
       dis_max <= 16'h0200;
@@ -254,8 +284,8 @@ module hmg_regfile (
   assign refused = ({bist_bit, abort_bit, flush_bit, start_bit} != issued);
 
   // each command is a level for exactly one aclk cycle
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       command <= 4'd0;
     end else begin
       command <= issued;
@@ -263,8 +293,8 @@ module hmg_regfile (
   end
 
   // a new apply wins over the load that clears the old one
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       apply_pending <= 1'b0;
     end else if (apply_bit) begin
       apply_pending <= 1'b1;
@@ -280,8 +310,8 @@ module hmg_regfile (
 
   assign bist_cut = core_reset & bist_running;
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       bist_result <= 32'd0;
       bist_running <= 1'b0;
     end else if (bist_done_event) begin
@@ -304,8 +334,8 @@ module hmg_regfile (
   assign irq_set = {request_event, error_event | refused, on_event, off_event, bist_done_event | bist_cut, flush_done_event};
   assign irq_clear = (write_low & (write_word == IRQ_STATUS_WORD)) ? write_data[5:0] : 6'd0;
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
       irq_status <= 6'd0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
@@ -328,16 +358,19 @@ module hmg_regfile (
   // lane counts come from the south band and are copied beside the read mux, so that the address-to-data path stays local
   logic [3:0][31:0] lane_count_copy;
 
-  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
-    if (!s_axi_aresetn) begin
-      lane_count_copy <= '0;
-    end else begin
-      lane_count_copy <= lane_count;
-    end
+  always_ff @(posedge s_axi_aclk) begin
+    lane_count_copy <= lane_count;
   end
 
-  assign read_accept = s_axi_arvalid & s_axi_arready;
-  assign read_next = read_accept | (s_axi_rvalid & ~s_axi_rready);
+  logic        arready_q;
+  logic        rvalid_q;
+  logic        arready_next;
+  logic        rvalid_next;
+
+  assign read_accept = s_axi_arvalid & arready_q;
+  assign read_next = read_accept | (rvalid_q & ~s_axi_rready);
+  assign arready_next = register_reset_n & ~read_next;
+  assign rvalid_next = register_reset_n & read_next;
   assign read_word = s_axi_araddr[11:2];
   assign status = {23'd0, core_reset, off_request, bist_busy, cfg_loaded, apply_pending, stream, off_ack, running};
   assign coef0_padded = 64'(coef0);
@@ -371,19 +404,25 @@ module hmg_regfile (
   end
 
   // read data is taken at the address handshake, so a write at the same edge is not seen
+  always_ff @(posedge s_axi_aclk) begin
+    arready_q <= arready_next;
+    rvalid_q <= rvalid_next;
+    if (!register_reset_n) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= OKAY;
+    end else if (read_accept) begin
+      s_axi_rdata <= read_value;
+      s_axi_rresp <= mapped(read_word) ? OKAY : SLVERR;
+    end
+  end
+
   always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= 32'd0;
-      s_axi_rresp <= OKAY;
     end else begin
-      s_axi_arready <= ~read_next;
-      s_axi_rvalid <= read_next;
-      if (read_accept) begin
-        s_axi_rdata <= read_value;
-        s_axi_rresp <= mapped(read_word) ? OKAY : SLVERR;
-      end
+      s_axi_arready <= arready_next;
+      s_axi_rvalid <= rvalid_next;
     end
   end
 

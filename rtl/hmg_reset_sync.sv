@@ -5,14 +5,12 @@ module hmg_reset_sync (
   output logic rst_sync_n
 );
 
+  // Both edges of the reset are taken on the clock, so that every register that this reset
+  // clears changes just after a clock edge and another domain can sample it as timed data.
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n};
   end
 
   // in test mode the pin is the reset, so that scan shift through the stages resets nothing

@@ -18,4 +18,4 @@ foreach inst [sram_instances] {
 if {!$moved} { fail "no sram clock pin found" }
 puts "moved $moved sram clock pins onto [$port_net getName]"
 write_verilog $::env(OUT).v
-file copy -force $build/6_final.spef $::env(OUT).spef
+file copy -force $build/6_final_slow.spef $::env(OUT).spef

@@ -7,11 +7,12 @@ FLAT_CORNERS := slow fast typ
 FLAT_JOBS ?= 4
 FLAT_BLOCK_NETLIST ?= $(BUILD)/hmg_strip/6_final.v
 FLAT_TOP_NETLIST ?= $(BUILD)/jadraque_hmg/6_final.v
-FLAT_BLOCK_SPEF ?= $(BUILD)/hmg_strip/6_final.spef
-FLAT_TOP_SPEF ?= $(BUILD)/jadraque_hmg/6_final.spef
+# each corner reads its own parasitics, FLAT_BLOCK_SPEF_corner.spef and FLAT_TOP_SPEF_corner.spef
+FLAT_BLOCK_SPEF ?= $(BUILD)/hmg_strip/6_final
+FLAT_TOP_SPEF ?= $(BUILD)/jadraque_hmg/6_final
 FLAT_BLOCK_CONSTRAINTS ?= constraints/hmg_strip
-FLAT_ENV = BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  BLOCK_SPEF=$(FLAT_BLOCK_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) BLOCK_CONSTRAINTS=$(FLAT_BLOCK_CONSTRAINTS) OUT=$(FLAT_OUT)
+flat_env = BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  BLOCK_SPEF=$(FLAT_BLOCK_SPEF)_$(1).spef TOP_SPEF=$(FLAT_TOP_SPEF)_$(1).spef BLOCK_CONSTRAINTS=$(FLAT_BLOCK_CONSTRAINTS) OUT=$(FLAT_OUT)
 FLAT_STA := sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-refuses
@@ -23,13 +24,13 @@ flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@start=$$(date +%s); \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo $$mode $$corner; done; done \
-	  | xargs -P $(FLAT_JOBS) -L 1 sh -c 'env MODE=$$0 CORNER=$$1 $(FLAT_ENV) $(FLAT_STA) > $(FLAT_OUT)/$$0_$$1.log 2>&1; \
+	  | xargs -P $(FLAT_JOBS) -L 1 sh -c 'env MODE=$$0 CORNER=$$1 $(call flat_env,$$1) $(FLAT_STA) > $(FLAT_OUT)/$$0_$$1.log 2>&1; \
 	    echo $$? > $(FLAT_OUT)/$$0_$$1.status; echo "$$0 $$1: $$(tail -1 $(FLAT_OUT)/$$0_$$1.log)"'; \
 	echo "flat timing $$(( $$(date +%s) - start )) s for $(words $(FLAT_MODES)) modes and $(words $(FLAT_CORNERS)) corners" \
 	  | tee $(FLAT_OUT)/flat_timing.time
 	env OUT=$(FLAT_OUT) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" $(FLAT_STA) | tee $(FLAT_OUT)/flat_timing.log
 
-REFUSED = if env $(FLAT_ENV) $(1) $(FLAT_STA) > $(2) 2>&1; then echo "flat timing passed $(3)"; exit 1; fi
+REFUSED = if env $(call flat_env,slow) $(1) $(FLAT_STA) > $(2) 2>&1; then echo "flat timing passed $(3)"; exit 1; fi
 
 # Each run below gets one damaged input and must fail with the message of the check it aims at.
 flat-timing-refuses:
@@ -37,7 +38,7 @@ flat-timing-refuses:
 	@mkdir -p $(FLAT_REFUSES)/damaged $(FLAT_REFUSES)/same $(FLAT_REFUSES)/partial
 
 # partition parasitics with one loaded net left out
-	python3 scripts/damage_spef.py $(FLAT_BLOCK_SPEF) $(FLAT_REFUSES)/damaged.spef
+	python3 scripts/damage_spef.py $(FLAT_BLOCK_SPEF)_slow.spef $(FLAT_REFUSES)/damaged.spef
 	$(call REFUSED,MODE=func CORNER=slow BLOCK_SPEF=$(FLAT_REFUSES)/damaged.spef OUT=$(FLAT_REFUSES),$(FLAT_REFUSES)/func_slow.log,a partition spef with a net left out)
 	grep "FLAT TIMING FAIL: .*loaded nets unannotated" $(FLAT_REFUSES)/func_slow.log
 
@@ -64,7 +65,7 @@ flat-timing-refuses:
 	cp $(FLAT_BLOCK_CONSTRAINTS)/func.sdc $(FLAT_BLOCK_CONSTRAINTS)/shift.sdc $(FLAT_REFUSES)/same
 	cp $(FLAT_BLOCK_CONSTRAINTS)/func.sdc $(FLAT_REFUSES)/same/bist.sdc
 	for mode in func bist; do \
-	  env MODE=$$mode CORNER=slow $(FLAT_ENV) BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/same OUT=$(FLAT_REFUSES)/same \
+	  env MODE=$$mode CORNER=slow $(call flat_env,slow) BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/same OUT=$(FLAT_REFUSES)/same \
 	    $(FLAT_STA) > $(FLAT_REFUSES)/same/$${mode}_slow.log 2>&1 & \
 	done; wait
 	$(call REFUSED,MODES="func bist" CORNERS=slow OUT=$(FLAT_REFUSES)/same,$(FLAT_REFUSES)/same.log,func and bist holding the same partition case analysis)
