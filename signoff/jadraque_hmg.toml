@@ -101,7 +101,7 @@ reason = "the power-off request is asynchronous to clk and enters a two-stage sy
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage[*]_reg"]
-reason = "rst_n is asserted asynchronously and released through a two-stage reset synchroniser on clk"
+reason = "rst_n is asynchronous and enters a two-stage synchroniser on clk, which takes both its edges"
 
 [[crossing]]
 scheme = "other"

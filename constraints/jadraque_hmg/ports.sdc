@@ -24,7 +24,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {hgt*_data[*] hgt*_valid}]
 set_input_delay {*}$core -max 2.9 [get_ports hgt*_ready]
 set_input_delay {*}$core -min 0.0 [get_ports hgt*_ready]
 
-# axi4-lite, with s_axi_aresetn taken as a synchronous input
+# axi4-lite
+# s_axi_aresetn is asserted asynchronously and released synchronously. Its input delay times the release at the
+# clears of the ready and valid outputs and at the register reset synchroniser, whose two stages take the assertion.
 set_input_delay {*}$register -max 6.4 [get_ports -filter "direction == input" {s_axi_aresetn s_axi_aw* s_axi_ar* s_axi_w* s_axi_bready s_axi_rready}]
 set_input_delay {*}$register -min 0.0 [get_ports -filter "direction == input" {s_axi_aresetn s_axi_aw* s_axi_ar* s_axi_w* s_axi_bready s_axi_rready}]
 set_output_delay {*}$register -max 6.4 [get_ports -filter "direction == output" s_axi_*]
@@ -37,7 +39,7 @@ set_output_delay {*}$core -max 3.6 [get_ports pwr_off_ack] ;# core register, rea
 set_output_delay {*}$core -min 0.0 [get_ports pwr_off_ack]
 # the power requests are asynchronous and pass two-stage synchronisers, so they are bounded to one core period instead
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_good}]
-# the core reset is asserted asynchronously and in test mode reaches every reset across the die through the bypass, so it gets a longer bound
+# the core reset enters a two-stage synchroniser, and in test mode reaches every reset across the die through the bypass, so it gets a longer bound
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 # with the bound above in place, their hold and removal checks carry no meaning
 set_false_path -hold -from [get_ports {pwr_off_req pwr_good rst_n}]
