@@ -22,7 +22,7 @@ include scripts/ir_total.mk
 include scripts/clamps.mk
 include scripts/handoff.mk
 
-.PHONY: signoff antenna-strict antenna-strict-refuses diode-join eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
+.PHONY: signoff spef-compare spef-compare-refuses antenna-strict antenna-strict-refuses diode-join eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -191,11 +191,28 @@ signoff: gds views
 	signoff run signoff/hmg_strip.toml --record || status=1; \
 	signoff run signoff/jadraque_hmg.toml --record || status=1; \
 	$(MAKE) --no-print-directory ir-total || status=1; \
+	$(MAKE) --no-print-directory spef-compare spef-compare-refuses || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/own_checks/make.log; \
 	wait $$strict || status=1; \
 	cat $(BUILD)/antenna_strict/make.log; \
 	exit $$status
+
+# each corner's parasitics from the flow against the sign-off's extraction of the same layout, net by net
+SPEF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+spef_pair = $(BUILD)/$(1)/6_final_$(firstword $(subst :, ,$(2))).spef $(BUILD)/signoff/$(1)/parasitics/$(lastword $(subst :, ,$(2))).spef
+spef-compare:
+	$(foreach level,$(LEVELS),$(foreach pair,$(SPEF_CORNERS),python3 scripts/spef_compare.py $(call spef_pair,$(level),$(pair)) 0.01$(newline)))
+
+# the typical file against the sign-off's slow one, and a missing file, must fail
+spef-compare-refuses:
+	@mkdir -p $(BUILD)/spef_compare
+	if python3 scripts/spef_compare.py $(BUILD)/hmg_strip/6_final_typ.spef $(BUILD)/signoff/hmg_strip/parasitics/slow_1p08V_125C.spef 0.01 \
+	  > $(BUILD)/spef_compare/corner.log; then echo "the comparison passed the typical parasitics as slow"; exit 1; fi
+	grep "SPEF COMPARE FAIL: .* differs from" $(BUILD)/spef_compare/corner.log
+	if python3 scripts/spef_compare.py $(BUILD)/spef_compare/missing.spef $(BUILD)/signoff/hmg_strip/parasitics/slow_1p08V_125C.spef 0.01 \
+	  > $(BUILD)/spef_compare/missing.log; then echo "the comparison passed a missing file"; exit 1; fi
+	grep "SPEF COMPARE FAIL: cannot read" $(BUILD)/spef_compare/missing.log
 
 # The kit's antenna deck counts a gate as protected when only a higher metal joins its driver's diffusion,
 # which passes most nets across the partitions' edges. This copy counts diffusion only where it is a diode
