@@ -82,10 +82,13 @@ synchronous system and has no synchroniser between them, so a phase
 offset between them at the block's pins is taken out of the paths between
 the register file and the core.
 
-``rst_n`` may be asserted at any time and released at any time; the block
-releases it internally through a synchroniser. ``s_axi_aresetn`` must
-follow the AXI rule and be released synchronously to ``s_axi_aclk``.
-``pwr_off_req`` and ``pwr_good`` are asynchronous.
+``rst_n`` may be asserted and released at any time, but ``clk`` must run
+while it is low, for two cycles at least, because the block takes both of
+its edges on ``clk``. ``s_axi_aresetn`` may be asserted at any time and
+must be released synchronously to ``s_axi_aclk``, as the AMBA AXI protocol
+specification (Clock and reset) requires. The timing of both resets at the
+ports is given in the interface document (Resets). ``pwr_off_req`` and
+``pwr_good`` are asynchronous.
 
 Links
 -----
@@ -130,8 +133,8 @@ Test
 
 ``test_mode`` is static in a test: 0 in the application. With
 ``test_mode`` at 1 the clamps pass, the ``rst_n`` pin resets the partitions
-and the top directly, and ``scan_en`` shifts the twelve chains
-(``scan_in[K]`` to ``scan_out[K]``). Chains 0 to 10 are clocked by
+and the core directly and ``s_axi_aresetn`` the register file, and
+``scan_en`` shifts the twelve chains (``scan_in[K]`` to ``scan_out[K]``). Chains 0 to 10 are clocked by
 ``clk`` and chain 11 by ``s_axi_aclk``; both clocks run at 25 MHz during
 shift. Memory BIST runs in the application through ``CTRL.BIST``.
 

@@ -32,8 +32,8 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released
-       synchronously inside the block
+     - core reset, active low, asynchronous, taken at both edges through
+       two ``clk`` stages
    * - ``tapK_data`` (K = 0 to 3)
      - in
      - 48
@@ -74,7 +74,8 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - in
      - 1
      - aclk
-     - register interface reset, active low, synchronous to ``s_axi_aclk``
+     - register interface reset, active low, asserted asynchronously,
+       released synchronously to ``s_axi_aclk``
    * - ``s_axi_awaddr``, ``s_axi_araddr``
      - in
      - 12
@@ -231,7 +232,7 @@ before its word has moved, and ``hgtK_data`` is stable while valid waits.
 
 ``tapK_ready`` is low whenever one of the following holds:
 
-* ``rst_n`` is low, or the core domain has not yet left reset,
+* the core domain is in reset,
 * the stream is stopped (after reset, after a flush, after ``ABORT`` and
   until the next ``START``),
 * the partitions are not running (powered down, powering up or down, or
@@ -458,7 +459,7 @@ effect, and a read of it returns 0. All other accesses return ``OKAY`` (0).
      - [0] ``RUNNING``, [1] ``PWR_OFF`` (the value of ``pwr_off_ack``),
        [3:2] ``STREAM``, [4] ``APPLY_PENDING``, [5] ``CFG_LOADED``,
        [6] ``BIST_BUSY``, [7] ``PWR_REQ`` (synchronised ``pwr_off_req``),
-       [8] ``CORE_RESET`` (the core domain is in reset)
+       [8] ``CORE_RESET`` (the core reset as the register file sees it)
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -531,12 +532,16 @@ A write of ``CTRL`` issues the commands whose bits are 1. ``APPLY`` is
 always taken. Of the others, only the highest in the order ``ABORT``,
 ``FLUSH``, ``START``, ``BIST`` is issued, and each other one set in the same
 write is refused. A refused command has no effect except setting
-``IRQ_STATUS.CMD_ERROR``. A command other than ``APPLY`` written while
-``STATUS.CORE_RESET`` is 1 is refused. ``CORE_RESET`` rises with the core
-reset and falls two ``s_axi_aclk`` edges after the core domain leaves
-reset. A command reaches the core two ``clk`` cycles after its write
-is accepted and is refused or taken there under the rules of *Stream
-control*, *Power control* and *Built-in self-test*.
+``IRQ_STATUS.CMD_ERROR``. A command reaches the core two ``clk`` cycles
+after its write is accepted and is refused or taken there under the rules
+of *Stream control*, *Power control* and *Built-in self-test*.
+
+A command other than ``APPLY`` written while ``STATUS.CORE_RESET`` is 1 is
+refused. ``CORE_RESET`` is a two-stage copy of the core reset on
+``s_axi_aclk``. It rises after the second ``s_axi_aclk`` edge after the
+core domain enters reset and falls after the second ``s_axi_aclk`` edge
+after it leaves reset. A command that reaches the core while the core is
+in reset is lost and sets no ``CMD_ERROR``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -561,8 +566,8 @@ Where requests meet
    * - ``ABORT`` during a power-off drain
      - the stream is abandoned and the power-down proceeds at once
    * - core reset and AXI traffic
-     - the register file answers as usual; ``STATUS.CORE_RESET`` is 1,
-       commands are refused
+     - the register file answers as usual, and commands are refused or
+       lost as *Commands* states
    * - configuration writes and a frame start
      - the shadow takes the values in the registers in the cycle of the
        frame start
@@ -580,10 +585,11 @@ write data, so the address and the data may arrive in either order or
 together. The register is written at the edge where the slave holds both,
 and ``BVALID`` rises in the next cycle. ``ARREADY`` is high while no read
 data is waiting, and ``RVALID`` rises in the cycle after the address
-handshake. While ``s_axi_aresetn`` is low every ready and valid
-output is low. The ready outputs rise at the first ``s_axi_aclk`` edge with
-``s_axi_aresetn`` high, so a master that raises a valid after that edge, as
-the protocol requires, completes its handshake at the next edge.
+handshake. Every ready and valid output (``AWREADY``, ``WREADY``,
+``BVALID``, ``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn``
+falls. If ``s_axi_aresetn`` rises before ``s_axi_aclk`` edge R0, the ready
+outputs rise at R2, the third edge that sees it high, so the first
+handshake after a reset completes at R3 at the earliest.
 
 Resets
 ------
@@ -603,12 +609,34 @@ Resets
      - every register of the register file, ``APPLY_PENDING``,
        ``IRQ_STATUS`` (``PWR_ON`` is set again after the power-up)
    * - ``s_axi_aresetn`` alone
-     - every register of the register file to its reset value,
-       ``APPLY_PENDING``, ``IRQ_STATUS``, ``BIST_RESULT``, a transfer in
-       progress (its response is not sent)
-     - the shadow, the stream, the partitions, the power controller, a BIST
-       run (its result is then written to the cleared register when it
-       ends)
+     - the configuration registers and ``IRQ_ENABLE`` to their reset
+       values, ``APPLY_PENDING``, ``IRQ_STATUS`` (and so ``irq``),
+       ``BIST_RESULT``, the read data, a transfer in progress (its response
+       is not sent)
+     - ``LANE_COUNT``, the shadow, the stream, the partitions, the power
+       controller, a BIST run (its result is then written to the cleared
+       register when it ends)
+
+``rst_n`` is asynchronous, and the block takes both of its edges on
+``clk`` through two stages with no asynchronous clear. Registers of the
+register file sample the core's registers, so the core reset must clear
+the core only just after a clock edge. If ``rst_n`` falls between ``clk``
+edges C - 1 and C, the core domain enters reset just after edge C + 1. It
+leaves reset just after the second ``clk`` edge after ``rst_n`` rises.
+``clk`` must run while ``rst_n`` is low, for two cycles at least. The
+core's outputs and the isolation therefore change only just after ``clk``
+edges, and ``tapK_ready`` can still be high at edges C and C + 1.
+
+``s_axi_aresetn`` is asserted asynchronously and released synchronously to
+``s_axi_aclk``, as the AMBA AXI protocol specification (Clock and reset)
+requires. The ready and valid outputs follow it as *AXI4-Lite behaviour*
+states. Every other register of the register file takes the reset from a
+two-stage synchroniser on ``s_axi_aclk``, because the core reads the
+configuration, ``APPLY_PENDING`` and the command levels as timed data,
+which must change only at ``s_axi_aclk`` edges. If ``s_axi_aresetn`` falls
+between ``s_axi_aclk`` edges k - 1 and k, those registers take their reset
+values at edge k + 2, and the core reads the old configuration and
+``APPLY_PENDING`` until then.
 
 After ``rst_n`` the taps stay not ready until software issues ``START``,
 and ``START`` is refused until a configuration has been applied again

@@ -347,13 +347,22 @@ wire estimate puts long clock wires later than the extraction does, so the
 timing ECO measures each branch again on the extracted routing and adds
 stages to the branches that come out early.
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchroniser on ``clk``. ``s_axi_aresetn`` is an ``aclk`` input timed as
-synchronous, which resets the register file through the flops' reset pins.
-The partitions' ``rst_n`` comes from a power controller register. In test
-mode ``test_mode`` selects the ``rst_n`` pin as the partitions' reset and as
-every synchronised reset in the top, so that shifting through the reset
-synchronisers and the power controller resets nothing.
+Each reset passes a two-stage synchroniser that samples both of its edges
+and has no asynchronous clear, so the registers that it clears change only
+just after a clock edge. ``rst_n`` passes one on ``clk``, and its output
+resets the core. The register file copies the core reset through one on
+``aclk`` (``u_regfile.u_core_reset``) for ``STATUS.CORE_RESET``.
+``s_axi_aresetn`` clears the AXI4-Lite ready and valid output registers
+directly and every other register of the register file through one on
+``aclk`` (``u_regfile.u_register_reset``). The input delay of
+``s_axi_aresetn`` times its release, and its assertion, which may come at
+any time, is taken by the output registers' clears and the synchroniser.
+The interface document (Resets) gives the timing at the ports and the
+reasons. The partitions' ``rst_n`` comes from a power controller register.
+In test mode each synchroniser passes its input straight through, and
+``test_mode`` selects the ``rst_n`` pin as the partitions' reset, so that
+shifting through the reset synchronisers and the power controller resets
+nothing.
 
 .. list-table::
    :header-rows: 1
