@@ -242,15 +242,17 @@ before its word has moved, and ``hgtK_data`` is stable while valid waits.
   has already delivered the last pixel of the frame in progress.
 
 Tap K's FIFO holds 16 words. The four taps may start a stream, or resume
-after a gap, up to 10 cycles apart without any ready dropping when all four
+after a gap, up to 10 cycles apart, that is while no tap has delivered more
+than 10 words more than another, without any ready dropping when all four
 lanes are taking heights. A tap that runs further ahead sees its ready
 drop. No word is ever lost or duplicated. The skew figure is derived in the
 specification, section *Alignment controller and tap skew*.
 
 Heights are produced at one pixel per clock for each strip while all four
 taps deliver and all four lanes take. A lane that holds ``hgtK_ready`` low
-stalls all four strips, because the strips advance in lockstep; the other
-lanes then keep delivering the heights already made, up to 8 words each.
+stalls all four strips, because the strips advance in lockstep. The other
+lanes then keep delivering the heights already made, and no lane is ever
+more than 8 heights ahead of another.
 
 Stream control
 --------------
@@ -301,9 +303,8 @@ and the tap FIFOs are emptied. Heights that had already reached the output
 FIFOs are delivered. Heights still inside the partitions are lost.
 ``ABORT`` also ends a BIST run with the aborted code. It is taken with no
 further effect while the partitions are being isolated or reset for a
-power-down or an earlier ``ABORT``, and it is refused while they are off
-or powering up. ``STATUS.RUNNING`` is 0 from the ``ABORT`` until isolation
-falls again.
+power-down, and from an earlier ``ABORT`` until isolation falls again. It
+is refused while the partitions are off or powering up.
 
 The frame is ``FRAME_HEIGHT`` rows of 512 pixels. Frame edges are counted
 from ``START``, so the row after the last row of a frame is row 0 of the
@@ -372,26 +373,32 @@ Power control
      - off
      - released
 
-The two asynchronous inputs pass a two-stage synchroniser first. Once seen,
-an off request is carried through to the off step even if it falls again.
-An off request that arrives while the reset is held for a power-up goes to
-the off step at once, and one that arrives in the two release cycles goes
-through one reset cycle to the off step. A flush made for a power-off
-request also sets ``IRQ_STATUS.FLUSH_DONE``. ``PWR_ON`` is set only by a
-power-up, not by the restart after ``ABORT``.
+The two asynchronous inputs pass a two-stage synchroniser first. A level
+held for two ``clk`` cycles or more is seen, and a shorter pulse may be
+missed. Once its drain has begun, an off request is carried through to the
+off step even if it falls again. With the stream stopped and no BIST,
+``pwr_off_ack`` rises at the seventh ``clk`` edge after ``pwr_off_req``
+rises, or the eighth when the synchroniser takes a further cycle. An off
+request that arrives while the reset is held, for a power-up or for the
+restart after ``ABORT``, goes to the off step at once, and one that arrives
+in the two release cycles goes through one reset cycle to the off step. A
+flush made for a power-off request also sets ``IRQ_STATUS.FLUSH_DONE``.
+``PWR_ON`` is set only by a power-up, not by the restart after ``ABORT``.
+
 While the stream is in RUN the drain waits for the frame in progress to
 complete, which needs the phase engine to finish the frame. A request that
 finds the frame position at row 0, column 0 flushes at once, as ``FLUSH``
-does. Software sees
-the request in ``IRQ_STATUS.PWR_REQ`` and can end the frame at once with
-``ABORT``, after which the power-down proceeds. If ``pwr_good`` falls in
-any step but off, isolation and the partition reset are asserted in the
-next cycle, the stream is stopped, a BIST run is aborted and the off step
-is entered.
+does. ``IRQ_STATUS.PWR_REQ`` is set at every rise of the synchronised
+``pwr_off_req``, also while the partitions are off. Software that sees it
+can end the frame at once with ``ABORT``, after which the power-down
+proceeds. If ``pwr_good`` falls in any step but off, isolation and the
+partition reset are asserted in the next cycle, the stream is stopped, a
+BIST run is aborted and the off step is entered.
 
-After a core reset the power controller starts in the off step. Isolation
-never falls while the partitions are in reset, while ``pwr_good`` is low or
-while ``pwr_off_ack`` is high.
+After a core reset the power controller starts in the off step.
+``pwr_off_ack`` is high while the core is in reset, and this off step sets
+no ``IRQ_STATUS.PWR_OFF``. Isolation never falls while the partitions are
+in reset, while ``pwr_good`` is low or while ``pwr_off_ack`` is high.
 
 Built-in self-test
 ------------------
@@ -421,8 +428,9 @@ time-out, so a run that never ends is stopped by ``ABORT``.
      - aborted by ``ABORT``, a power-off request, a loss of ``pwr_good``
        or a core reset
 
-A run that a core reset cuts short is reported as aborted, because the
-results are kept in the register clock domain.
+A run that is cut short also ends with ``BIST_DONE`` set and code 3 for
+every SRAM. This holds for a core reset too, because the results are kept
+in the register clock domain.
 
 Registers
 ---------
@@ -523,7 +531,9 @@ effect, and a read of it returns 0. All other accesses return ``OKAY`` (0).
 ``COEF0_k`` and ``COEF1_k`` for k above ``POLY_ORDER`` read 0 and ignore
 writes. ``IRQ_STATUS`` bits are set by events in the core and cleared by
 writing 1. ``STATUS`` and ``IRQ_STATUS`` reset to 0 except for the bits
-that show live state.
+that show live state. ``STATUS.RUNNING`` is 1 while isolation is off and no
+off request, ``ABORT`` or loss of ``pwr_good`` is being served, so it is 1
+during BIST and 0 during a power-off drain.
 
 Commands
 ~~~~~~~~
@@ -534,7 +544,10 @@ always taken. Of the others, only the highest in the order ``ABORT``,
 write is refused. A refused command has no effect except setting
 ``IRQ_STATUS.CMD_ERROR``. A command reaches the core two ``clk`` cycles
 after its write is accepted and is refused or taken there under the rules
-of *Stream control*, *Power control* and *Built-in self-test*.
+of *Stream control*, *Power control* and *Built-in self-test*. For a
+``START`` that is taken, ``tapK_ready`` rises at the fifth ``clk`` edge
+after the edge that writes ``CTRL``, and for an ``ABORT`` it falls at the
+fourth.
 
 A command other than ``APPLY`` written while ``STATUS.CORE_RESET`` is 1 is
 refused. ``CORE_RESET`` is a two-stage copy of the core reset on
@@ -564,7 +577,16 @@ Where requests meet
    * - power-off request while BIST runs
      - BIST ends with code 3, then the power-down proceeds
    * - ``ABORT`` during a power-off drain
-     - the stream is abandoned and the power-down proceeds at once
+     - the stream is abandoned, ``FLUSH_DONE`` is not set and the
+       power-down proceeds at once
+   * - ``START``, ``BIST`` or ``ABORT`` and a power-off request
+     - the synchronised request decides. A ``START`` or ``BIST`` that
+       reaches the core before the request is seen is taken, and the
+       stream is then drained and flushed as for ``FLUSH``, or the run
+       ends with code 3. From then on both are refused until the
+       partitions run again. An ``ABORT`` abandons the stream,
+       and its restart goes to the off step if the request is high in the
+       reset hold or the release cycles.
    * - core reset and AXI traffic
      - the register file answers as usual, and commands are refused or
        lost as *Commands* states
@@ -582,12 +604,12 @@ The slave takes one write and one read at a time, and its ready outputs
 come from registers. ``AWREADY`` is high while the slave holds no write
 address and no write response is waiting, and ``WREADY`` likewise for
 write data, so the address and the data may arrive in either order or
-together. The register is written at the edge where the slave holds both,
-and ``BVALID`` rises in the next cycle. ``ARREADY`` is high while no read
-data is waiting, and ``RVALID`` rises in the cycle after the address
-handshake. Every ready and valid output (``AWREADY``, ``WREADY``,
-``BVALID``, ``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn``
-falls. If ``s_axi_aresetn`` rises before ``s_axi_aclk`` edge R0, the ready
+together. The register is written at the edge that completes the later of
+the write address and write data handshakes, or both together, and
+``BVALID`` is high from that edge. ``ARREADY`` is high while no read data
+is waiting, and ``RVALID`` rises in the cycle after the address handshake.
+Every ready and valid output (``AWREADY``, ``WREADY``, ``BVALID``,
+``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn`` falls. If ``s_axi_aresetn`` rises before ``s_axi_aclk`` edge R0, the ready
 outputs rise at R2, the third edge that sees it high, so the first
 handshake after a reset completes at R3 at the earliest.
 
