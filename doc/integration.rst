@@ -134,9 +134,11 @@ Test
 ``test_mode`` is static in a test: 0 in the application. With
 ``test_mode`` at 1 the clamps pass, the ``rst_n`` pin resets the partitions
 and the core directly and ``s_axi_aresetn`` the register file, and
-``scan_en`` shifts the twelve chains (``scan_in[K]`` to ``scan_out[K]``). Chains 0 to 10 are clocked by
-``clk`` and chain 11 by ``s_axi_aclk``; both clocks run at 25 MHz during
-shift. Memory BIST runs in the application through ``CTRL.BIST``.
+``scan_en`` shifts the twelve chains (``scan_in[K]`` to ``scan_out[K]``).
+Chains 0 to 10 are clocked by ``clk`` and chain 11 by ``s_axi_aclk``; both
+clocks run at 25 MHz during shift. ``scan_en`` must be 0 whenever
+``test_mode`` is 0, because at 1 it opens the clock gates and corrupts the
+stream. Memory BIST runs in the application through ``CTRL.BIST``.
 
 Hand-off files
 --------------

@@ -151,7 +151,7 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - in
      - 1
      - clk
-     - scan shift enable
+     - scan shift enable, 0 whenever ``test_mode`` is 0
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12
