@@ -643,11 +643,11 @@ Resets
 ``clk`` through two stages with no asynchronous clear. Registers of the
 register file sample the core's registers, so the core reset must clear
 the core only just after a clock edge. If ``rst_n`` falls between ``clk``
-edges C - 1 and C, the core domain enters reset just after edge C + 1. It
-leaves reset just after the second ``clk`` edge after ``rst_n`` rises.
-``clk`` must run while ``rst_n`` is low, for two cycles at least. The
-core's outputs and the isolation therefore change only just after ``clk``
-edges, and ``tapK_ready`` can still be high at edges C and C + 1.
+edges C - 1 and C, the core domain enters reset just after edge C + 1, and
+it leaves reset just after the second ``clk`` edge after ``rst_n`` rises.
+The core's outputs and the isolation change only just after ``clk`` edges,
+and ``tapK_ready`` can still be high at edges C and C + 1. ``clk`` must run
+while ``rst_n`` is low, for two cycles at least.
 
 ``s_axi_aresetn`` is asserted asynchronously and released synchronously to
 ``s_axi_aclk``, as the AMBA AXI protocol specification (Clock and reset)
