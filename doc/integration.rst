@@ -170,7 +170,8 @@ level and MODE for a mode of it.
      - ``views``
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C), each on the flow's nominal extraction
+       fast (1.32 V, -40 C), each on that corner's extraction, made in the
+       flow as the sign-off makes it
      - ``views``
    * - ``LEVEL.v``
      - Netlist of the final database, without supply pins
