@@ -111,6 +111,17 @@ module hmg_regfile (
 
   assign core_reset = ~core_ready;
 
+  // the ready and valid outputs open only once the synchronised reset has acted on the state behind them
+  logic reset_taken;
+
+  always_ff @(posedge s_axi_aclk or negedge s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
+      reset_taken <= 1'b0;
+    end else if (!register_reset_n) begin
+      reset_taken <= 1'b1;
+    end
+  end
+
   function automatic logic mapped(input logic [9:0] word);
     mapped = (word <= LAP_MAX1_WORD) | ((word >= COEF0_WORD) & (word <= BIST_RESULT_WORD)) | ((word >= LANE_COUNT_WORD) & (word <= LANE_COUNT_WORD + 10'd3));
   endfunction
@@ -199,9 +210,9 @@ module hmg_regfile (
       s_axi_wready <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      s_axi_awready <= awready_next;
-      s_axi_wready <= wready_next;
-      s_axi_bvalid <= bvalid_next;
+      s_axi_awready <= awready_next & reset_taken;
+      s_axi_wready <= wready_next & reset_taken;
+      s_axi_bvalid <= bvalid_next & reset_taken;
     end
   end
 
@@ -421,8 +432,8 @@ module hmg_regfile (
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      s_axi_arready <= arready_next;
-      s_axi_rvalid <= rvalid_next;
+      s_axi_arready <= arready_next & reset_taken;
+      s_axi_rvalid <= rvalid_next & reset_taken;
     end
   end
 
