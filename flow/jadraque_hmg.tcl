@@ -67,8 +67,8 @@ set scan_enable_tree flow/scan_tree_jadraque_hmg.tcl
 set scan_enable_cell sg13g2_buf_8
 set chain_limit 2000
 set chains {{8 clk} {9 clk} {10 clk} {11 aclk}}
-# first stages of the hmg_sync2 and hmg_reset_sync instances
-set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_reset.stage\[0\]_reg *u_register_reset.stage\[0\]_reg}
+# synchroniser stages that end no chain: the first of each, and the first two of each reset synchroniser
+set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_reset.stage\[0\]_reg *u_register_reset.stage\[0\]_reg *.held_n_reg}
 
 # placement
 # At 0.65 the bands filled so far that global routing after the clock tree found 81,465 overflows; at 0.60, 789.

@@ -5,16 +5,16 @@ module hmg_reset_sync (
   output logic rst_sync_n
 );
 
-  // Both edges of the output come from clk registers, so that every register it clears changes just
-  // after a clock edge and another domain can sample it as timed data. An assertion of any length is
-  // held until the output has been asserted, so that a short pulse still resets once.
+  // An assertion clears the first register at once and holds it until a clock edge, so that every pulse
+  // across an edge resets. The two stages behind it give both edges of the output on clk, so that every
+  // register it clears changes just after a clock edge and another domain can sample it as timed data.
   logic       held_n;
   logic [1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_n <= 1'b0;
-    end else if (!stage[1]) begin
+    end else begin
       held_n <= 1'b1;
     end
   end

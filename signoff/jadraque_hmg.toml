@@ -100,8 +100,8 @@ reason = "the power-off request is asynchronous to clk and enters a two-stage sy
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.stage[*]_reg"]
-reason = "rst_n is asynchronous and enters a two-stage synchroniser on clk, which takes both its edges"
+to = ["u_reset_sync.held_n_reg"]
+reason = "rst_n is asynchronous; it clears the first register of a three-stage synchroniser on clk at once, and the last two stages give both edges of the core reset"
 
 [[crossing]]
 scheme = "other"
