@@ -203,6 +203,39 @@ module jadraque_hmg_tb;
     settle();
   endtask
 
+  // s_axi_aclk rises on the odd clk edges
+  function automatic longint aclk_edges_by(input longint clk_edge);
+    return (clk_edge + 1) / 2;
+  endfunction
+
+  // reset edges
+  // rst_n passes two clk stages. The pins show the core reset from the second clk edge after
+  // rst_n falls to the second edge after it rises, and a process woken by an edge sees them
+  // one edge later.
+  longint rst_fall_cycle = 0;
+  longint rst_rise_cycle = FOREVER;
+
+  always @(negedge rst_n) begin
+    rst_fall_cycle = clk_cycle;
+    rst_rise_cycle = FOREVER;
+  end
+
+  always @(posedge rst_n)
+    rst_rise_cycle = clk_cycle;
+
+  function automatic bit core_held();
+    return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 3;
+  endfunction
+
+  // last aclk edge at which a read of STATUS still shows CORE_RESET unchanged
+  function automatic longint core_reset_rise_edge();
+    return aclk_edges_by(rst_fall_cycle + 2) + 2;
+  endfunction
+
+  function automatic longint core_reset_fall_edge();
+    return aclk_edges_by(rst_rise_cycle + 2) + 2;
+  endfunction
+
   // verdict
   int errors = 0;
   bit checks_on = 1'b0;
@@ -249,7 +282,7 @@ module jadraque_hmg_tb;
       bit offer;
 
       // ready rules
-      if (checks_on && tap_ready[k] && (!rst_n || taps_must_idle))
+      if (checks_on && tap_ready[k] && (core_held() || taps_must_idle))
         fail($sformatf("tap %0d ready while it must be low", k));
 
       // accepted word
@@ -377,6 +410,26 @@ module jadraque_hmg_tb;
     if (checks_on && !s_axi_aresetn
         && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
       fail("AXI ready or valid high while s_axi_aresetn is low");
+  end
+
+  // the ready and valid outputs clear with s_axi_aresetn itself, before the next edge
+  always @(negedge s_axi_aresetn) begin
+    #(period_ns / 20.0);
+    if (checks_on && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
+      fail("AXI ready or valid still high after s_axi_aresetn fell");
+  end
+
+  // pins sampled on the edges around the latest reset, index 0 being the first edge after it
+  logic [STRIPS-1:0] ready_at [3];
+  logic [STRIPS-1:0] valid_at [3];
+  logic ack_at [3];
+
+  always @(posedge clk) begin
+    if (clk_cycle > rst_fall_cycle && clk_cycle <= rst_fall_cycle + 3) begin
+      ready_at[clk_cycle - rst_fall_cycle - 1] = tap_ready;
+      valid_at[clk_cycle - rst_fall_cycle - 1] = hgt_valid;
+      ack_at[clk_cycle - rst_fall_cycle - 1] = pwr_off_ack;
+    end
   end
 
   // axi4-lite master
@@ -1015,10 +1068,18 @@ module jadraque_hmg_tb;
 
   // resets
   // in-flight heights and undelivered pixels are lost with the core reset
-  task automatic core_reset_assert();
-    @(posedge clk);
-    #(period_ns * 0.3);
-    rst_n = 1'b0;
+  // the edge counts are set here as well, so that a caller reads them in the same time step
+  task automatic core_reset_drive(input logic value);
+    rst_n = value;
+    if (value) begin
+      rst_rise_cycle = clk_cycle;
+    end else begin
+      rst_fall_cycle = clk_cycle;
+      rst_rise_cycle = FOREVER;
+    end
+  endtask
+
+  task automatic core_reset_forget();
     for (int k = 0; k < STRIPS; k++) begin
       tap_queue[k].delete();
       expect_queue[k].delete();
@@ -1028,13 +1089,45 @@ module jadraque_hmg_tb;
     end
   endtask
 
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_drive(1'b0);
+    core_reset_forget();
+  endtask
+
   task automatic core_reset_release();
     @(negedge clk);
-    rst_n = 1'b1;
+    core_reset_drive(1'b1);
   endtask
 
   task automatic power_up_wait(input string what);
     wait_status(32'h103, 32'h001, 400, what);
+  endtask
+
+  // STATUS.CORE_RESET read by an address handshake on one given aclk edge
+  task automatic expect_core_reset_at(input longint at_edge, input logic value, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    axi_read_at(REG_STATUS, at_edge, data, response, accepted);
+    if (accepted != at_edge)
+      fail($sformatf("bench: %s: STATUS read accepted at edge %0d, not %0d", what, accepted, at_edge));
+    else if (data[ST_CORE_RESET] !== value)
+      fail($sformatf("%s: STATUS %08h on aclk edge %0d, CORE_RESET should be %b", what, data,
+                     at_edge, value));
+  endtask
+
+  // pins on the edge before and the edge after the core domain enters reset
+  task automatic expect_core_entry(input logic [STRIPS-1:0] ready, input logic [STRIPS-1:0] valid,
+                                   input string what);
+    wait (clk_cycle >= rst_fall_cycle + 4);
+    if (ready_at[1] !== ready || valid_at[1] !== valid || ack_at[1] !== 1'b0)
+      fail($sformatf("%s: on the edge after rst_n fell, ready %b valid %b ack %b, expected %b %b 0",
+                     what, ready_at[1], valid_at[1], ack_at[1], ready, valid));
+    if (ready_at[2] !== '0 || valid_at[2] !== '0 || ack_at[2] !== 1'b1)
+      fail($sformatf("%s: on the second edge after rst_n fell, ready %b valid %b ack %b, expected 0 0 1",
+                     what, ready_at[2], valid_at[2], ack_at[2]));
   endtask
 
   // workload: back-to-back frames on all lanes
@@ -1300,15 +1393,22 @@ module jadraque_hmg_tb;
 
     // core reset with the stream running, the taps offering words throughout
     core_reset_assert();
-    taps_must_idle = 1'b1;
     for (int k = 0; k < STRIPS; k++)
       tap_queue[k].push_back(48'hFEED_0000_0000 | 48'(k));
-    wait_clk(3);
-    if (hgt_valid != 0)
-      fail("height valid while rst_n is low");
-    read_reg(REG_STATUS, data);
-    if (!data[ST_CORE_RESET])
-      fail($sformatf("STATUS %08h does not show CORE_RESET during rst_n", data));
+    fork
+      begin
+        expect_core_reset_at(core_reset_rise_edge(), 1'b0, "core reset entry");
+        expect_core_reset_at(core_reset_rise_edge() + 2, 1'b1, "core reset entry");
+      end
+      // the core goes on for two clk edges, so the taps may still take words on them
+      begin
+        wait_clk(2);
+        taps_must_idle = 1'b1;
+        wait_clk(1);
+        if (hgt_valid != 0)
+          fail("height valid on the second clk edge after rst_n fell");
+      end
+    join
     clear_irq();
     command(CMD_START);
     wait_clk(4);
@@ -1318,7 +1418,10 @@ module jadraque_hmg_tb;
 
     // accesses in the first cycle after the core reset
     core_reset_release();
-    axi_write_at(REG_CTRL, CMD_START, 4'hF, 0, response, accepted);
+    fork
+      axi_write_at(REG_CTRL, CMD_START, 4'hF, 0, response, accepted);
+      expect_core_reset_at(core_reset_fall_edge(), 1'b1, "core reset exit");
+    join
     if (response !== 2'b00)
       fail("START right after the core reset was not answered OKAY");
     wait_clk(20);
@@ -1358,11 +1461,29 @@ module jadraque_hmg_tb;
       begin_stream();
       add_frame(first, STYLE_SMOOTH);
       start_stream(first);
+      clear_irq();
       wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, "before mid-row core reset");
       core_reset_assert();
-      wait_clk(3);
+
+      // A START taken before CORE_RESET rises reaches the core in reset and is lost
+      // without CMD_ERROR.
+      fork
+        expect_core_entry(4'hF, 4'hF, "mid-row core reset");
+        if (row == 1) begin
+          expect_core_reset_at(core_reset_rise_edge() + 1, 1'b1, "mid-row core reset entry");
+        end
+        begin
+          axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
+          if (accepted != core_reset_rise_edge())
+            fail("bench: START before CORE_RESET rose not accepted on its edge");
+        end
+      join
       core_reset_release();
+      if (row == 2)
+        expect_core_reset_at(core_reset_fall_edge() + 1, 1'b0, "mid-row core reset exit");
       power_up_wait("power-up after mid-row core reset");
+      expect_irq(IRQ_CMD_ERROR, 1'b0, "START that reached the core in reset");
+      expect_reg(REG_STATUS, STREAM_MASK, STREAM_STOPPED, "START that reached the core in reset");
       begin_stream();
       add_frame(first, STYLE_EDGES);
       add_frame(first, STYLE_SMOOTH);
@@ -1407,14 +1528,14 @@ module jadraque_hmg_tb;
     if (response !== NO_RESPONSE)
       fail("write cut by s_axi_aresetn was answered");
 
-    // The readies rise on the first edge that sees s_axi_aresetn high. A master that raises
-    // valid after that edge is served on the next one.
+    // The readies rise on the third edge that sees s_axi_aresetn high. A master that raises
+    // valid after the first such edge is served on the fourth.
     fork
       begin
         axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
-        if (accepted != release_edge + 2)
+        if (accepted != release_edge + 4)
           fail($sformatf("read after s_axi_aresetn accepted at edge %0d, expected %0d",
-                         accepted, release_edge + 2));
+                         accepted, release_edge + 4));
         if (data !== 32'd480 || response !== 2'b00)
           fail($sformatf("FRAME_HEIGHT after s_axi_aresetn reads %08h (%b)", data, response));
       end
@@ -1423,7 +1544,7 @@ module jadraque_hmg_tb;
         longint write_accepted;
         axi_write_at(REG_DIS_MAX, 32'h0000_1234, 4'hF, release_edge + 2, write_response,
                      write_accepted);
-        if (write_accepted != release_edge + 2 || write_response !== 2'b00)
+        if (write_accepted != release_edge + 4 || write_response !== 2'b00)
           fail($sformatf("write after s_axi_aresetn accepted at edge %0d (%b)", write_accepted,
                          write_response));
       end
