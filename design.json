@@ -75,7 +75,8 @@
       "+test=power",
       "+test=bist",
       "+test=sram_fault",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

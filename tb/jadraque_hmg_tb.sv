@@ -169,6 +169,7 @@ module jadraque_hmg_tb;
   longint clk_cycle = 0;
   longint aclk_cycle = 0;
   realtime clk_rise_time = 0.0;
+  realtime aclk_rise_time = 0.0;
   bit axi_live = 1'b0;
 
   initial begin
@@ -179,6 +180,7 @@ module jadraque_hmg_tb;
       clk_rise_time = $realtime;
       if (!s_axi_aclk) begin
         aclk_cycle++;
+        aclk_rise_time = $realtime;
         axi_live = s_axi_aresetn;
       end
       clk = 1'b1;
@@ -214,6 +216,7 @@ module jadraque_hmg_tb;
   // one edge later.
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = FOREVER;
+  longint aresetn_fall_edge = -8;
 
   always @(negedge rst_n) begin
     rst_fall_cycle = clk_cycle;
@@ -222,6 +225,9 @@ module jadraque_hmg_tb;
 
   always @(posedge rst_n)
     rst_rise_cycle = clk_cycle;
+
+  always @(negedge s_axi_aresetn)
+    aresetn_fall_edge = aclk_cycle + 1;
 
   function automatic bit core_held();
     return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 3;
@@ -338,6 +344,10 @@ module jadraque_hmg_tb;
   longint window_full_cycles = 0;
   longint last_height_cycle = 0;
 
+  // heights of this frame are kept aside rather than compared
+  int capture_frame = -1;
+  height_word_t captured [STRIPS][$];
+
   initial begin
     for (int k = 0; k < STRIPS; k++) begin
       lane_received[k] = 0;
@@ -376,7 +386,9 @@ module jadraque_hmg_tb;
             int tag;
             expected = expect_queue[k].pop_front();
             tag = expect_tag[k].pop_front();
-            if (hgt_data[k] !== expected)
+            if ((tag >> 21) == capture_frame)
+              captured[k].push_back(hgt_data[k]);
+            else if (hgt_data[k] !== expected)
               fail($sformatf("lane %0d %s: expected %05h, got %05h", k, tag_text(tag),
                              expected, hgt_data[k]));
           end
@@ -423,6 +435,7 @@ module jadraque_hmg_tb;
   logic [STRIPS-1:0] ready_at [3];
   logic [STRIPS-1:0] valid_at [3];
   logic ack_at [3];
+  logic irq_at [4];
 
   always @(posedge clk) begin
     if (clk_cycle > rst_fall_cycle && clk_cycle <= rst_fall_cycle + 3) begin
@@ -430,6 +443,37 @@ module jadraque_hmg_tb;
       valid_at[clk_cycle - rst_fall_cycle - 1] = hgt_valid;
       ack_at[clk_cycle - rst_fall_cycle - 1] = pwr_off_ack;
     end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (aclk_cycle >= aresetn_fall_edge && aclk_cycle <= aresetn_fall_edge + 3)
+      irq_at[aclk_cycle - aresetn_fall_edge] = irq;
+  end
+
+  // Outputs move only at a rising edge of their own clock. The AXI ready and valid outputs
+  // may also fall at the instant s_axi_aresetn falls.
+  logic [4:0] handshake_before = '0;
+
+  always @(tap_ready or hgt_valid or hgt_data[0] or hgt_data[1] or hgt_data[2] or hgt_data[3]
+           or pwr_off_ack) begin
+    if (checks_on && $realtime != clk_rise_time)
+      fail($sformatf("clk output moved %0.3f ns after a clk edge: ready %b valid %b ack %b",
+                     $realtime - clk_rise_time, tap_ready, hgt_valid, pwr_off_ack));
+  end
+
+  always @(s_axi_rdata or s_axi_rresp or s_axi_bresp or irq) begin
+    if (checks_on && $realtime != aclk_rise_time)
+      fail($sformatf("aclk output moved %0.3f ns after an aclk edge: irq %b", $realtime - aclk_rise_time,
+                     irq));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+    logic [4:0] handshake;
+    handshake = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+    if (checks_on && $realtime != aclk_rise_time && ((handshake & ~handshake_before) != 0 || s_axi_aresetn))
+      fail($sformatf("AXI ready or valid moved %0.3f ns after an aclk edge, now %b",
+                     $realtime - aclk_rise_time, handshake));
+    handshake_before = handshake;
   end
 
   // axi4-lite master
@@ -2471,6 +2515,217 @@ module jadraque_hmg_tb;
     clear_irq();
   endtask
 
+  // reset sweep
+  // a reset pin moves at one of eight points across an aclk period, counted from an aclk edge
+  localparam int SWEEP_POINTS = 8;
+
+  task automatic sweep_point(input int point);
+    @(posedge s_axi_aclk);
+    #(2.0 * period_ns * (real'(point % SWEEP_POINTS) + 0.5) / real'(SWEEP_POINTS));
+  endtask
+
+  // rst_n from one sweep point to another, CORE_RESET read on either side of both of its edges,
+  // and a START accepted just before CORE_RESET rises, which reaches the core in reset
+  task automatic core_reset_sweep(input int point, input logic [STRIPS-1:0] ready,
+                                  input logic [STRIPS-1:0] valid, input string what);
+    logic [1:0] response;
+    longint accepted;
+
+    sweep_point(point);
+    core_reset_drive(1'b0);
+    core_reset_forget();
+    fork
+      expect_core_entry(ready, valid, what);
+      expect_core_reset_at(core_reset_rise_edge() + point % 2, 1'(point % 2), what);
+      begin
+        axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
+        if (accepted != core_reset_rise_edge())
+          fail($sformatf("bench: %s: START not accepted on its edge", what));
+      end
+    join
+
+    while (clk_cycle < rst_fall_cycle + 8 + point)
+      @(posedge clk);
+    sweep_point(3 * point + 1);
+    core_reset_drive(1'b1);
+    expect_core_reset_at(core_reset_fall_edge() + point % 2, 1'(1 - point % 2), what);
+    power_up_wait(what);
+    expect_irq(IRQ_CMD_ERROR, 1'b0, what);
+  endtask
+
+  // s_axi_aresetn from one sweep point to another with irq high from a refused command;
+  // irq holds to the second aclk edge after the fall, and a read offered after the first edge
+  // that sees the release is served on the fourth
+  task automatic register_reset_sweep(input int point, input logic [31:0] refused,
+                                      input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint release_edge;
+
+    write_reg(REG_IRQ_ENABLE, 32'h10);
+    command(refused);
+    wait_clk(12);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low after a refused command", what));
+
+    sweep_point(point);
+    s_axi_aresetn = 1'b0;
+    repeat (3 + point % 3)
+      @(posedge s_axi_aclk);
+    sweep_point(5 * point + 3);
+    s_axi_aresetn = 1'b1;
+    release_edge = aclk_cycle;
+    if (irq_at[0] !== 1'b1 || irq_at[1] !== 1'b1 || irq_at[2] !== 1'b1 || irq_at[3] !== 1'b0)
+      fail($sformatf("%s: irq on the four aclk edges after the fall %b%b%b%b, expected 1110", what,
+                     irq_at[0], irq_at[1], irq_at[2], irq_at[3]));
+
+    axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
+    if (accepted != release_edge + 4)
+      fail($sformatf("%s: read after the release accepted at edge %0d, expected %0d", what,
+                     accepted, release_edge + 4));
+    if (data !== 32'd480 || response !== 2'b00)
+      fail($sformatf("%s: FRAME_HEIGHT reads %08h (%b)", what, data, response));
+    expect_reg(REG_IRQ_STATUS, 32'h3F, 32'h0, what);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after the register reset", what));
+  endtask
+
+  height_word_t choice_previous [STRIPS][$];
+  height_word_t choice_applied [STRIPS][$];
+
+  task automatic test_reset_sweep();
+    config_t cfg;
+    logic [31:0] data;
+    int outcomes [2];
+
+    // core reset in BIST
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      string what;
+      what = $sformatf("core reset at point %0d in BIST", point);
+      clear_irq();
+      command(CMD_BIST);
+      wait_status(32'h40, 32'h40, 40, what);
+      wait_clk(60 + 37 * point);
+      core_reset_sweep(point, 4'h0, 4'h0, what);
+      expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_ABORTED, what);
+      expect_irq(IRQ_BIST_DONE, 1'b1, what);
+    end
+
+    // core reset in row 1, each stream checked from its first height up to the reset
+    cfg = smooth_config(2);
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      string what;
+      what = $sformatf("core reset at point %0d in traffic", point);
+      begin_stream();
+      add_frame(cfg, STYLE_SMOOTH);
+      clear_irq();
+      start_stream(cfg);
+      wait_sent(COLUMNS + 64 + 40 * point, 20000, what);
+      core_reset_sweep(point, 4'hF, 4'hF, what);
+    end
+
+    // register reset in traffic, the stream going on with its shadow
+    cfg = smooth_config(3);
+    begin_stream();
+    add_frame(cfg, STYLE_SMOOTH);
+    add_frame(cfg, STYLE_SMOOTH);
+    start_stream(cfg);
+    wait_sent(COLUMNS, 20000, "before register resets in traffic");
+    for (int point = 0; point < SWEEP_POINTS; point++)
+      register_reset_sweep(point, CMD_BIST, $sformatf("register reset at point %0d in traffic", point));
+    wait_sent(frame_end[1], 20000, "after register resets in traffic");
+    flush_and_check("stream across register resets");
+
+    // register reset in BIST, the result written when the run ends
+    clear_irq();
+    command(CMD_BIST);
+    wait_status(32'h40, 32'h40, 40, "BIST before register resets");
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      register_reset_sweep(point, CMD_START, $sformatf("register reset at point %0d in BIST", point));
+      expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a register reset");
+    end
+    wait_status(32'h40, 32'h00, BIST_CYCLES, "BIST across register resets");
+    expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_PASS, "BIST across register resets");
+    expect_irq(IRQ_BIST_DONE, 1'b1, "BIST across register resets");
+
+    // register reset at a frame start with APPLY pending: the next frame is made with the
+    // applied configuration or with the shadow as it was, never with a mixture
+    outcomes = '{0, 0};
+    for (int trial = 0; trial < SWEEP_POINTS; trial++) begin
+      config_t previous;
+      config_t applied;
+      longint base_edge;
+      int outcome;
+      string what;
+      what = $sformatf("register reset at a frame start, trial %0d", trial);
+      previous = smooth_config(2);
+      applied = smooth_config(2);
+      begin_stream();
+      add_frame(previous, STYLE_SMOOTH);
+      add_frame(applied, STYLE_SMOOTH);
+      for (int k = 0; k < STRIPS; k++) begin
+        tap_word_t words [$];
+        words = tap_queue[k][frame_end[0]:frame_end[1] - 1];
+        merge_frame(previous, words, choice_previous[k]);
+        choice_applied[k] = expect_queue[k][frame_end[0]:frame_end[1] - 1];
+        captured[k].delete();
+      end
+      capture_frame = 1;
+      set_allow(frame_end[0]);
+      start_stream(previous);
+      wait_sent(frame_end[0], 20000, what);
+      write_config(applied);
+      command(CMD_APPLY);
+
+      // taps released on a known edge, the register reset swept across the frame start
+      @(posedge s_axi_aclk);
+      base_edge = aclk_cycle;
+      for (int k = 0; k < STRIPS; k++)
+        tap_start_cycle[k] = clk_cycle + 8;
+      set_allow(frame_end[1]);
+      while (aclk_cycle < base_edge + 1 + trial / 2)
+        @(posedge s_axi_aclk);
+      sweep_point(trial * 3);
+      s_axi_aresetn = 1'b0;
+      repeat (3)
+        @(posedge s_axi_aclk);
+      sweep_point(trial * 5 + 2);
+      s_axi_aresetn = 1'b1;
+      wait_sent(frame_end[1], 20000, what);
+      flush_and_check(what);
+      capture_frame = -1;
+
+      outcome = -1;
+      for (int k = 0; k < STRIPS; k++) begin
+        int lane_outcome;
+        lane_outcome = (captured[k] == choice_applied[k]) ? 1 : (captured[k] == choice_previous[k]) ? 0 : -1;
+        if (lane_outcome < 0 || (k > 0 && lane_outcome != outcome))
+          fail($sformatf("%s: lane %0d frame matches neither configuration whole", what, k));
+        outcome = lane_outcome;
+      end
+      if (outcome >= 0)
+        outcomes[outcome]++;
+      if (outcome == 1)
+        $display("%s: configuration applied", what);
+      else if (outcome == 0)
+        $display("%s: shadow kept", what);
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("frame start trials: %0d applied, %0d kept, the sweep must see both", outcomes[1],
+                     outcomes[0]));
+
+    // a clean stream at the end
+    cfg = smooth_config(2);
+    begin_stream();
+    add_frame(cfg, STYLE_EDGES);
+    add_frame(cfg, STYLE_SMOOTH);
+    start_stream(cfg);
+    wait_sent(frame_end[1], 20000, "stream after the sweep");
+    flush_and_check("stream after the sweep");
+    lane_counts_match("reset sweep");
+  endtask
+
   // one process for each test keeps every coroutine small
   bit bench_ready = 1'b0;
   bit test_done = 1'b0;
@@ -2563,12 +2818,20 @@ module jadraque_hmg_tb;
     end
   end
 
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      test_done = 1'b1;
+    end
+  end
+
   // watchdog, about twice the longest run of each test
   initial begin
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    #((name == "gaps") ? 1_400_000 : 500_000);
+    #((name == "gaps") ? 1_400_000 : (name == "reset_sweep") ? 1_500_000 : 500_000);
     $display("ERROR watchdog expired in test %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -2598,7 +2861,7 @@ module jadraque_hmg_tb;
 
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "gaps", "skew", "edges", "resets", "config", "flush",
-                            "power", "bist", "sram_fault", "registers"}))
+                            "power", "bist", "sram_fault", "registers", "reset_sweep"}))
       fail($sformatf("unknown test %s", test_name));
     else
       wait (test_done);
