@@ -284,9 +284,9 @@ check-refuses: $(BUILD)/hmg_strip/5_gplace.odb $(BUILD)/jadraque_hmg/5_gplace.od
 	grep "FAIL region west u_regfile" $(BUILD)/flow_scratch/damaged_top_check.log
 
 # ci: the sign-off's source checks, both levels through global placement with their checks,
-# and the early constraint checks of both levels
+# the early constraint checks of both levels, and the rtl reset-crossing simulation with its refusal
 SIGNOFF_CI := $(BUILD)/signoff_ci
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff ci-flow ci-early sim-reset-crossing sim-reset-crossing-refuses
 
 ci-signoff:
 	signoff run signoff/jadraque_hmg.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/jadraque_hmg

@@ -16,7 +16,7 @@ SIM_MODELS := $(SIM)/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 IVERILOG := iverilog -g2012 -DFUNCTIONAL -Isim
 
 .PHONY: sims sims-final sim-scan sim-xprop sim-power sim-bist sim-refuses sim-scan-refuses sim-xprop-refuses \
-  sim-power-refuses sim-bist-refuses
+  sim-power-refuses sim-bist-refuses sim-reset-crossing sim-reset-crossing-refuses
 sims: sim-scan sim-xprop sim-power sim-bist
 sim-refuses: sim-scan-refuses sim-xprop-refuses sim-power-refuses sim-bist-refuses
 
@@ -111,6 +111,30 @@ sim-bist-refuses: $(NETLIST_TOP) $(NETLIST_STRIP)
 	@mkdir -p $(REFUSED)
 	python3 -B sim/damage.py sram RM_IHPSG13_1P_256x48_c2_bm_bist $(NETLIST_STRIP) > $(REFUSED)/bist_strip.v
 	$(call REFUSE,bist,$(NETLIST_TOP),$(REFUSED)/bist_strip.v,^FAIL: strip 0 sram 2 reports code 10)
+
+# both resets swept across the clock periods in the rtl, with the nets between the domains watched
+RESET_CROSSING_RTL ?= rtl
+
+sim-reset-crossing: $(SIM)/sg13g2_stdcell.v
+	$(call SIMULATE,reset_crossing_tb,$(addprefix $(RESET_CROSSING_RTL)/,$(notdir $(FILES_jadraque_hmg))),,,reset-crossing)
+
+# The reset synchroniser of a copy of the rtl clears its stages as soon as its reset falls. The
+# recipe keeps its own folder name, because REFUSED is taken as a macro name by flat_timing.mk.
+CROSSING_REFUSED = $(SIM)/refuses/reset-crossing
+sim-reset-crossing-refuses:
+	@mkdir -p $(CROSSING_REFUSED)/rtl
+	cp rtl/*.sv $(CROSSING_REFUSED)/rtl/
+	sed -i -e "s/always_ff @(posedge clk) begin/always_ff @(posedge clk or negedge rst_n) begin/" \
+	  -e "s/stage <= {stage\[0\], rst_n};/if (!rst_n) stage <= 2'b00; else stage <= {stage[0], 1'b1};/" \
+	  $(CROSSING_REFUSED)/rtl/hmg_reset_sync.sv
+	grep -q "stage <= 2'b00; else stage <= {stage\[0\], 1'b1};" $(CROSSING_REFUSED)/rtl/hmg_reset_sync.sv
+	@echo "damaged rtl for sim-reset-crossing"
+	@if $(MAKE) --no-print-directory sim-reset-crossing SIM=$(CROSSING_REFUSED) RESET_CROSSING_RTL=$(CROSSING_REFUSED)/rtl \
+	    > $(CROSSING_REFUSED).out 2>&1; then \
+	  echo "FAIL: sim-reset-crossing passed a reset synchroniser with an asynchronous clear"; exit 1; fi
+	@grep -m 1 "^FAIL: dut.core_rst_n moved off a clk edge" $(CROSSING_REFUSED)/reset-crossing.log \
+	  || { echo "FAIL: sim-reset-crossing failed otherwise, see $(CROSSING_REFUSED).out"; exit 1; }
+	@echo "PASS: sim-reset-crossing refuses the asynchronous clear"
 
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)

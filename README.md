@@ -79,7 +79,14 @@ checks, takes both levels through global placement with the flow's own
 checks and the floorplan and scan check, shows each of those checks
 failing once on a damaged copy of the database (a rotated SRAM, a renamed
 port, a loose supply pin, an SRAM off the grid, an unclocked flop), and
-runs `signoff run --early` on both levels' placed databases.
+runs `signoff run --early` on both levels' placed databases. It also runs
+`make sim-reset-crossing`, an Icarus simulation of the RTL that moves
+`rst_n` and `s_axi_aresetn` at eight points across the `s_axi_aclk` period
+in BIST, in traffic and at a frame start with `APPLY_PENDING` set, and
+fails when a net between the two domains moves off a rising edge of the
+clock that launches it. `make sim-reset-crossing-refuses` runs it on a copy
+of the RTL whose reset synchroniser clears its stages as soon as its reset
+falls, which it must refuse.
 
 `make signoff` rebuilds every level from a clean checkout to GDS with its
 hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in
@@ -109,8 +116,8 @@ joins its gate.
 
 Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
-flat-timing-refuses ir-total-refuses clamp-check-refuses handoff-refuses
-antenna-strict-refuses`.
+sim-reset-crossing-refuses flat-timing-refuses ir-total-refuses
+clamp-check-refuses handoff-refuses antenna-strict-refuses`.
 
 ## Release 1.1
 
