@@ -169,6 +169,7 @@ module jadraque_hmg_tb;
   longint clk_cycle = 0;
   longint aclk_cycle = 0;
   realtime clk_rise_time = 0.0;
+  realtime aclk_rise_time = 0.0;
   bit axi_live = 1'b0;
 
   initial begin
@@ -179,6 +180,7 @@ module jadraque_hmg_tb;
       clk_rise_time = $realtime;
       if (!s_axi_aclk) begin
         aclk_cycle++;
+        aclk_rise_time = $realtime;
         axi_live = s_axi_aresetn;
       end
       clk = 1'b1;
@@ -202,6 +204,43 @@ module jadraque_hmg_tb;
       @(posedge s_axi_aclk);
     settle();
   endtask
+
+  // s_axi_aclk rises on the odd clk edges
+  function automatic longint aclk_edges_by(input longint clk_edge);
+    return (clk_edge + 1) / 2;
+  endfunction
+
+  // reset edges
+  // rst_n passes two clk stages. The pins show the core reset from the second clk edge after
+  // rst_n falls to the second edge after it rises, and a process woken by an edge sees them
+  // one edge later.
+  longint rst_fall_cycle = 0;
+  longint rst_rise_cycle = FOREVER;
+  longint aresetn_fall_edge = -8;
+
+  always @(negedge rst_n) begin
+    rst_fall_cycle = clk_cycle;
+    rst_rise_cycle = FOREVER;
+  end
+
+  always @(posedge rst_n)
+    rst_rise_cycle = clk_cycle;
+
+  always @(negedge s_axi_aresetn)
+    aresetn_fall_edge = aclk_cycle + 1;
+
+  function automatic bit core_held();
+    return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 3;
+  endfunction
+
+  // last aclk edge at which a read of STATUS still shows CORE_RESET unchanged
+  function automatic longint core_reset_rise_edge();
+    return aclk_edges_by(rst_fall_cycle + 2) + 2;
+  endfunction
+
+  function automatic longint core_reset_fall_edge();
+    return aclk_edges_by(rst_rise_cycle + 2) + 2;
+  endfunction
 
   // verdict
   int errors = 0;
@@ -249,7 +288,7 @@ module jadraque_hmg_tb;
       bit offer;
 
       // ready rules
-      if (checks_on && tap_ready[k] && (!rst_n || taps_must_idle))
+      if (checks_on && tap_ready[k] && (core_held() || taps_must_idle))
         fail($sformatf("tap %0d ready while it must be low", k));
 
       // accepted word
@@ -305,6 +344,10 @@ module jadraque_hmg_tb;
   longint window_full_cycles = 0;
   longint last_height_cycle = 0;
 
+  // heights of this frame are kept aside rather than compared
+  int capture_frame = -1;
+  height_word_t captured [STRIPS][$];
+
   initial begin
     for (int k = 0; k < STRIPS; k++) begin
       lane_received[k] = 0;
@@ -343,7 +386,9 @@ module jadraque_hmg_tb;
             int tag;
             expected = expect_queue[k].pop_front();
             tag = expect_tag[k].pop_front();
-            if (hgt_data[k] !== expected)
+            if ((tag >> 21) == capture_frame)
+              captured[k].push_back(hgt_data[k]);
+            else if (hgt_data[k] !== expected)
               fail($sformatf("lane %0d %s: expected %05h, got %05h", k, tag_text(tag),
                              expected, hgt_data[k]));
           end
@@ -377,6 +422,58 @@ module jadraque_hmg_tb;
     if (checks_on && !s_axi_aresetn
         && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
       fail("AXI ready or valid high while s_axi_aresetn is low");
+  end
+
+  // the ready and valid outputs clear with s_axi_aresetn itself, before the next edge
+  always @(negedge s_axi_aresetn) begin
+    #(period_ns / 20.0);
+    if (checks_on && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
+      fail("AXI ready or valid still high after s_axi_aresetn fell");
+  end
+
+  // pins sampled on the edges around the latest reset, index 0 being the first edge after it
+  logic [STRIPS-1:0] ready_at [3];
+  logic [STRIPS-1:0] valid_at [3];
+  logic ack_at [3];
+  logic irq_at [4];
+
+  always @(posedge clk) begin
+    if (clk_cycle > rst_fall_cycle && clk_cycle <= rst_fall_cycle + 3) begin
+      ready_at[clk_cycle - rst_fall_cycle - 1] = tap_ready;
+      valid_at[clk_cycle - rst_fall_cycle - 1] = hgt_valid;
+      ack_at[clk_cycle - rst_fall_cycle - 1] = pwr_off_ack;
+    end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (aclk_cycle >= aresetn_fall_edge && aclk_cycle <= aresetn_fall_edge + 3)
+      irq_at[aclk_cycle - aresetn_fall_edge] = irq;
+  end
+
+  // Outputs move only at a rising edge of their own clock. The AXI ready and valid outputs
+  // may also fall at the instant s_axi_aresetn falls.
+  logic [4:0] handshake_before = '0;
+
+  always @(tap_ready or hgt_valid or hgt_data[0] or hgt_data[1] or hgt_data[2] or hgt_data[3]
+           or pwr_off_ack) begin
+    if (checks_on && $realtime != clk_rise_time)
+      fail($sformatf("clk output moved %0.3f ns after a clk edge: ready %b valid %b ack %b",
+                     $realtime - clk_rise_time, tap_ready, hgt_valid, pwr_off_ack));
+  end
+
+  always @(s_axi_rdata or s_axi_rresp or s_axi_bresp or irq) begin
+    if (checks_on && $realtime != aclk_rise_time)
+      fail($sformatf("aclk output moved %0.3f ns after an aclk edge: irq %b", $realtime - aclk_rise_time,
+                     irq));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid) begin
+    logic [4:0] handshake;
+    handshake = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+    if (checks_on && $realtime != aclk_rise_time && ((handshake & ~handshake_before) != 0 || s_axi_aresetn))
+      fail($sformatf("AXI ready or valid moved %0.3f ns after an aclk edge, now %b",
+                     $realtime - aclk_rise_time, handshake));
+    handshake_before = handshake;
   end
 
   // axi4-lite master
@@ -1015,10 +1112,18 @@ module jadraque_hmg_tb;
 
   // resets
   // in-flight heights and undelivered pixels are lost with the core reset
-  task automatic core_reset_assert();
-    @(posedge clk);
-    #(period_ns * 0.3);
-    rst_n = 1'b0;
+  // the edge counts are set here as well, so that a caller reads them in the same time step
+  task automatic core_reset_drive(input logic value);
+    rst_n = value;
+    if (value) begin
+      rst_rise_cycle = clk_cycle;
+    end else begin
+      rst_fall_cycle = clk_cycle;
+      rst_rise_cycle = FOREVER;
+    end
+  endtask
+
+  task automatic core_reset_forget();
     for (int k = 0; k < STRIPS; k++) begin
       tap_queue[k].delete();
       expect_queue[k].delete();
@@ -1028,13 +1133,45 @@ module jadraque_hmg_tb;
     end
   endtask
 
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_drive(1'b0);
+    core_reset_forget();
+  endtask
+
   task automatic core_reset_release();
     @(negedge clk);
-    rst_n = 1'b1;
+    core_reset_drive(1'b1);
   endtask
 
   task automatic power_up_wait(input string what);
     wait_status(32'h103, 32'h001, 400, what);
+  endtask
+
+  // STATUS.CORE_RESET read by an address handshake on one given aclk edge
+  task automatic expect_core_reset_at(input longint at_edge, input logic value, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    axi_read_at(REG_STATUS, at_edge, data, response, accepted);
+    if (accepted != at_edge)
+      fail($sformatf("bench: %s: STATUS read accepted at edge %0d, not %0d", what, accepted, at_edge));
+    else if (data[ST_CORE_RESET] !== value)
+      fail($sformatf("%s: STATUS %08h on aclk edge %0d, CORE_RESET should be %b", what, data,
+                     at_edge, value));
+  endtask
+
+  // pins on the edge before and the edge after the core domain enters reset
+  task automatic expect_core_entry(input logic [STRIPS-1:0] ready, input logic [STRIPS-1:0] valid,
+                                   input string what);
+    wait (clk_cycle >= rst_fall_cycle + 4);
+    if (ready_at[1] !== ready || valid_at[1] !== valid || ack_at[1] !== 1'b0)
+      fail($sformatf("%s: on the edge after rst_n fell, ready %b valid %b ack %b, expected %b %b 0",
+                     what, ready_at[1], valid_at[1], ack_at[1], ready, valid));
+    if (ready_at[2] !== '0 || valid_at[2] !== '0 || ack_at[2] !== 1'b1)
+      fail($sformatf("%s: on the second edge after rst_n fell, ready %b valid %b ack %b, expected 0 0 1",
+                     what, ready_at[2], valid_at[2], ack_at[2]));
   endtask
 
   // workload: back-to-back frames on all lanes
@@ -1300,15 +1437,22 @@ module jadraque_hmg_tb;
 
     // core reset with the stream running, the taps offering words throughout
     core_reset_assert();
-    taps_must_idle = 1'b1;
     for (int k = 0; k < STRIPS; k++)
       tap_queue[k].push_back(48'hFEED_0000_0000 | 48'(k));
-    wait_clk(3);
-    if (hgt_valid != 0)
-      fail("height valid while rst_n is low");
-    read_reg(REG_STATUS, data);
-    if (!data[ST_CORE_RESET])
-      fail($sformatf("STATUS %08h does not show CORE_RESET during rst_n", data));
+    fork
+      begin
+        expect_core_reset_at(core_reset_rise_edge(), 1'b0, "core reset entry");
+        expect_core_reset_at(core_reset_rise_edge() + 2, 1'b1, "core reset entry");
+      end
+      // the core goes on for two clk edges, so the taps may still take words on them
+      begin
+        wait_clk(2);
+        taps_must_idle = 1'b1;
+        wait_clk(1);
+        if (hgt_valid != 0)
+          fail("height valid on the second clk edge after rst_n fell");
+      end
+    join
     clear_irq();
     command(CMD_START);
     wait_clk(4);
@@ -1318,7 +1462,10 @@ module jadraque_hmg_tb;
 
     // accesses in the first cycle after the core reset
     core_reset_release();
-    axi_write_at(REG_CTRL, CMD_START, 4'hF, 0, response, accepted);
+    fork
+      axi_write_at(REG_CTRL, CMD_START, 4'hF, 0, response, accepted);
+      expect_core_reset_at(core_reset_fall_edge(), 1'b1, "core reset exit");
+    join
     if (response !== 2'b00)
       fail("START right after the core reset was not answered OKAY");
     wait_clk(20);
@@ -1358,11 +1505,29 @@ module jadraque_hmg_tb;
       begin_stream();
       add_frame(first, STYLE_SMOOTH);
       start_stream(first);
+      clear_irq();
       wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, "before mid-row core reset");
       core_reset_assert();
-      wait_clk(3);
+
+      // A START taken before CORE_RESET rises reaches the core in reset and is lost
+      // without CMD_ERROR.
+      fork
+        expect_core_entry(4'hF, 4'hF, "mid-row core reset");
+        if (row == 1) begin
+          expect_core_reset_at(core_reset_rise_edge() + 1, 1'b1, "mid-row core reset entry");
+        end
+        begin
+          axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
+          if (accepted != core_reset_rise_edge())
+            fail("bench: START before CORE_RESET rose not accepted on its edge");
+        end
+      join
       core_reset_release();
+      if (row == 2)
+        expect_core_reset_at(core_reset_fall_edge() + 1, 1'b0, "mid-row core reset exit");
       power_up_wait("power-up after mid-row core reset");
+      expect_irq(IRQ_CMD_ERROR, 1'b0, "START that reached the core in reset");
+      expect_reg(REG_STATUS, STREAM_MASK, STREAM_STOPPED, "START that reached the core in reset");
       begin_stream();
       add_frame(first, STYLE_EDGES);
       add_frame(first, STYLE_SMOOTH);
@@ -1407,14 +1572,14 @@ module jadraque_hmg_tb;
     if (response !== NO_RESPONSE)
       fail("write cut by s_axi_aresetn was answered");
 
-    // The readies rise on the first edge that sees s_axi_aresetn high. A master that raises
-    // valid after that edge is served on the next one.
+    // The readies rise on the third edge that sees s_axi_aresetn high. A master that raises
+    // valid after the first such edge is served on the fourth.
     fork
       begin
         axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
-        if (accepted != release_edge + 2)
+        if (accepted != release_edge + 4)
           fail($sformatf("read after s_axi_aresetn accepted at edge %0d, expected %0d",
-                         accepted, release_edge + 2));
+                         accepted, release_edge + 4));
         if (data !== 32'd480 || response !== 2'b00)
           fail($sformatf("FRAME_HEIGHT after s_axi_aresetn reads %08h (%b)", data, response));
       end
@@ -1423,7 +1588,7 @@ module jadraque_hmg_tb;
         longint write_accepted;
         axi_write_at(REG_DIS_MAX, 32'h0000_1234, 4'hF, release_edge + 2, write_response,
                      write_accepted);
-        if (write_accepted != release_edge + 2 || write_response !== 2'b00)
+        if (write_accepted != release_edge + 4 || write_response !== 2'b00)
           fail($sformatf("write after s_axi_aresetn accepted at edge %0d (%b)", write_accepted,
                          write_response));
       end
@@ -2350,6 +2515,217 @@ module jadraque_hmg_tb;
     clear_irq();
   endtask
 
+  // reset sweep
+  // a reset pin moves at one of eight points across an aclk period, counted from an aclk edge
+  localparam int SWEEP_POINTS = 8;
+
+  task automatic sweep_point(input int point);
+    @(posedge s_axi_aclk);
+    #(2.0 * period_ns * (real'(point % SWEEP_POINTS) + 0.5) / real'(SWEEP_POINTS));
+  endtask
+
+  // rst_n from one sweep point to another, CORE_RESET read on either side of both of its edges,
+  // and a START accepted just before CORE_RESET rises, which reaches the core in reset
+  task automatic core_reset_sweep(input int point, input logic [STRIPS-1:0] ready,
+                                  input logic [STRIPS-1:0] valid, input string what);
+    logic [1:0] response;
+    longint accepted;
+
+    sweep_point(point);
+    core_reset_drive(1'b0);
+    core_reset_forget();
+    fork
+      expect_core_entry(ready, valid, what);
+      expect_core_reset_at(core_reset_rise_edge() + point % 2, 1'(point % 2), what);
+      begin
+        axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
+        if (accepted != core_reset_rise_edge())
+          fail($sformatf("bench: %s: START not accepted on its edge", what));
+      end
+    join
+
+    while (clk_cycle < rst_fall_cycle + 8 + point)
+      @(posedge clk);
+    sweep_point(3 * point + 1);
+    core_reset_drive(1'b1);
+    expect_core_reset_at(core_reset_fall_edge() + point % 2, 1'(1 - point % 2), what);
+    power_up_wait(what);
+    expect_irq(IRQ_CMD_ERROR, 1'b0, what);
+  endtask
+
+  // s_axi_aresetn from one sweep point to another with irq high from a refused command;
+  // irq holds to the second aclk edge after the fall, and a read offered after the first edge
+  // that sees the release is served on the fourth
+  task automatic register_reset_sweep(input int point, input logic [31:0] refused,
+                                      input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint release_edge;
+
+    write_reg(REG_IRQ_ENABLE, 32'h10);
+    command(refused);
+    wait_clk(12);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low after a refused command", what));
+
+    sweep_point(point);
+    s_axi_aresetn = 1'b0;
+    repeat (3 + point % 3)
+      @(posedge s_axi_aclk);
+    sweep_point(5 * point + 3);
+    s_axi_aresetn = 1'b1;
+    release_edge = aclk_cycle;
+    if (irq_at[0] !== 1'b1 || irq_at[1] !== 1'b1 || irq_at[2] !== 1'b1 || irq_at[3] !== 1'b0)
+      fail($sformatf("%s: irq on the four aclk edges after the fall %b%b%b%b, expected 1110", what,
+                     irq_at[0], irq_at[1], irq_at[2], irq_at[3]));
+
+    axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
+    if (accepted != release_edge + 4)
+      fail($sformatf("%s: read after the release accepted at edge %0d, expected %0d", what,
+                     accepted, release_edge + 4));
+    if (data !== 32'd480 || response !== 2'b00)
+      fail($sformatf("%s: FRAME_HEIGHT reads %08h (%b)", what, data, response));
+    expect_reg(REG_IRQ_STATUS, 32'h3F, 32'h0, what);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after the register reset", what));
+  endtask
+
+  height_word_t choice_previous [STRIPS][$];
+  height_word_t choice_applied [STRIPS][$];
+
+  task automatic test_reset_sweep();
+    config_t cfg;
+    logic [31:0] data;
+    int outcomes [2];
+
+    // core reset in BIST
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      string what;
+      what = $sformatf("core reset at point %0d in BIST", point);
+      clear_irq();
+      command(CMD_BIST);
+      wait_status(32'h40, 32'h40, 40, what);
+      wait_clk(60 + 37 * point);
+      core_reset_sweep(point, 4'h0, 4'h0, what);
+      expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_ABORTED, what);
+      expect_irq(IRQ_BIST_DONE, 1'b1, what);
+    end
+
+    // core reset in row 1, each stream checked from its first height up to the reset
+    cfg = smooth_config(2);
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      string what;
+      what = $sformatf("core reset at point %0d in traffic", point);
+      begin_stream();
+      add_frame(cfg, STYLE_SMOOTH);
+      clear_irq();
+      start_stream(cfg);
+      wait_sent(COLUMNS + 64 + 40 * point, 20000, what);
+      core_reset_sweep(point, 4'hF, 4'hF, what);
+    end
+
+    // register reset in traffic, the stream going on with its shadow
+    cfg = smooth_config(3);
+    begin_stream();
+    add_frame(cfg, STYLE_SMOOTH);
+    add_frame(cfg, STYLE_SMOOTH);
+    start_stream(cfg);
+    wait_sent(COLUMNS, 20000, "before register resets in traffic");
+    for (int point = 0; point < SWEEP_POINTS; point++)
+      register_reset_sweep(point, CMD_BIST, $sformatf("register reset at point %0d in traffic", point));
+    wait_sent(frame_end[1], 20000, "after register resets in traffic");
+    flush_and_check("stream across register resets");
+
+    // register reset in BIST, the result written when the run ends
+    clear_irq();
+    command(CMD_BIST);
+    wait_status(32'h40, 32'h40, 40, "BIST before register resets");
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      register_reset_sweep(point, CMD_START, $sformatf("register reset at point %0d in BIST", point));
+      expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a register reset");
+    end
+    wait_status(32'h40, 32'h00, BIST_CYCLES, "BIST across register resets");
+    expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_PASS, "BIST across register resets");
+    expect_irq(IRQ_BIST_DONE, 1'b1, "BIST across register resets");
+
+    // register reset at a frame start with APPLY pending: the next frame is made with the
+    // applied configuration or with the shadow as it was, never with a mixture
+    outcomes = '{0, 0};
+    for (int trial = 0; trial < SWEEP_POINTS; trial++) begin
+      config_t previous;
+      config_t applied;
+      longint base_edge;
+      int outcome;
+      string what;
+      what = $sformatf("register reset at a frame start, trial %0d", trial);
+      previous = smooth_config(2);
+      applied = smooth_config(2);
+      begin_stream();
+      add_frame(previous, STYLE_SMOOTH);
+      add_frame(applied, STYLE_SMOOTH);
+      for (int k = 0; k < STRIPS; k++) begin
+        tap_word_t words [$];
+        words = tap_queue[k][frame_end[0]:frame_end[1] - 1];
+        merge_frame(previous, words, choice_previous[k]);
+        choice_applied[k] = expect_queue[k][frame_end[0]:frame_end[1] - 1];
+        captured[k].delete();
+      end
+      capture_frame = 1;
+      set_allow(frame_end[0]);
+      start_stream(previous);
+      wait_sent(frame_end[0], 20000, what);
+      write_config(applied);
+      command(CMD_APPLY);
+
+      // taps released on a known edge, the register reset swept across the frame start
+      @(posedge s_axi_aclk);
+      base_edge = aclk_cycle;
+      for (int k = 0; k < STRIPS; k++)
+        tap_start_cycle[k] = clk_cycle + 8;
+      set_allow(frame_end[1]);
+      while (aclk_cycle < base_edge + 1 + trial / 2)
+        @(posedge s_axi_aclk);
+      sweep_point(trial * 3);
+      s_axi_aresetn = 1'b0;
+      repeat (3)
+        @(posedge s_axi_aclk);
+      sweep_point(trial * 5 + 2);
+      s_axi_aresetn = 1'b1;
+      wait_sent(frame_end[1], 20000, what);
+      flush_and_check(what);
+      capture_frame = -1;
+
+      outcome = -1;
+      for (int k = 0; k < STRIPS; k++) begin
+        int lane_outcome;
+        lane_outcome = (captured[k] == choice_applied[k]) ? 1 : (captured[k] == choice_previous[k]) ? 0 : -1;
+        if (lane_outcome < 0 || (k > 0 && lane_outcome != outcome))
+          fail($sformatf("%s: lane %0d frame matches neither configuration whole", what, k));
+        outcome = lane_outcome;
+      end
+      if (outcome >= 0)
+        outcomes[outcome]++;
+      if (outcome == 1)
+        $display("%s: configuration applied", what);
+      else if (outcome == 0)
+        $display("%s: shadow kept", what);
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("frame start trials: %0d applied, %0d kept, the sweep must see both", outcomes[1],
+                     outcomes[0]));
+
+    // a clean stream at the end
+    cfg = smooth_config(2);
+    begin_stream();
+    add_frame(cfg, STYLE_EDGES);
+    add_frame(cfg, STYLE_SMOOTH);
+    start_stream(cfg);
+    wait_sent(frame_end[1], 20000, "stream after the sweep");
+    flush_and_check("stream after the sweep");
+    lane_counts_match("reset sweep");
+  endtask
+
   // one process for each test keeps every coroutine small
   bit bench_ready = 1'b0;
   bit test_done = 1'b0;
@@ -2442,12 +2818,20 @@ module jadraque_hmg_tb;
     end
   end
 
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      test_done = 1'b1;
+    end
+  end
+
   // watchdog, about twice the longest run of each test
   initial begin
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    #((name == "gaps") ? 1_400_000 : 500_000);
+    #((name == "gaps") ? 1_400_000 : (name == "reset_sweep") ? 1_500_000 : 500_000);
     $display("ERROR watchdog expired in test %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -2477,7 +2861,7 @@ module jadraque_hmg_tb;
 
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "gaps", "skew", "edges", "resets", "config", "flush",
-                            "power", "bist", "sram_fault", "registers"}))
+                            "power", "bist", "sram_fault", "registers", "reset_sweep"}))
       fail($sformatf("unknown test %s", test_name));
     else
       wait (test_done);
