@@ -30,7 +30,7 @@ flat-timing:
 	  | tee $(FLAT_OUT)/flat_timing.time
 	env OUT=$(FLAT_OUT) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" $(FLAT_STA) | tee $(FLAT_OUT)/flat_timing.log
 
-REFUSED = if env $(call flat_env,slow) $(1) $(FLAT_STA) > $(2) 2>&1; then echo "flat timing passed $(3)"; exit 1; fi
+FLAT_REFUSED = if env $(call flat_env,slow) $(1) $(FLAT_STA) > $(2) 2>&1; then echo "flat timing passed $(3)"; exit 1; fi
 
 # Each run below gets one damaged input and must fail with the message of the check it aims at.
 flat-timing-refuses:
@@ -39,7 +39,7 @@ flat-timing-refuses:
 
 # partition parasitics with one loaded net left out
 	python3 scripts/damage_spef.py $(FLAT_BLOCK_SPEF)_slow.spef $(FLAT_REFUSES)/damaged.spef
-	$(call REFUSED,MODE=func CORNER=slow BLOCK_SPEF=$(FLAT_REFUSES)/damaged.spef OUT=$(FLAT_REFUSES),$(FLAT_REFUSES)/func_slow.log,a partition spef with a net left out)
+	$(call FLAT_REFUSED,MODE=func CORNER=slow BLOCK_SPEF=$(FLAT_REFUSES)/damaged.spef OUT=$(FLAT_REFUSES),$(FLAT_REFUSES)/func_slow.log,a partition spef with a net left out)
 	grep "FLAT TIMING FAIL: .*loaded nets unannotated" $(FLAT_REFUSES)/func_slow.log
 
 # Partition bist with a pattern that matches nothing, a port value against the top's,
@@ -49,7 +49,7 @@ flat-timing-refuses:
 	  $(FLAT_REFUSES)/damaged/bist.sdc
 	printf '%s\n' 'set_disable_timing [get_pins */A_BIST_EN]' 'set_case_analysis 0 [get_pins */A_BIST_MEN]' \
 	  'set_case_analysis 1 [get_pins */A_BIST_MEN]' >> $(FLAT_REFUSES)/damaged/bist.sdc
-	$(call REFUSED,MODE=bist CORNER=slow BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/damaged OUT=$(FLAT_REFUSES)/damaged,$(FLAT_REFUSES)/bist_slow.log,damaged partition bist constraints)
+	$(call FLAT_REFUSED,MODE=bist CORNER=slow BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/damaged OUT=$(FLAT_REFUSES)/damaged,$(FLAT_REFUSES)/bist_slow.log,damaged partition bist constraints)
 	grep "A_BIST_ENABLE matched no pin in u_strip0" $(FLAT_REFUSES)/bist_slow.log
 	grep -m 1 "at 1, but the top drives 0" $(FLAT_REFUSES)/bist_slow.log
 	grep "cannot be applied per instance: set_disable_timing" $(FLAT_REFUSES)/bist_slow.log
@@ -58,7 +58,7 @@ flat-timing-refuses:
 
 # partition constraints without the mode that shift runs them in
 	cp $(FLAT_BLOCK_CONSTRAINTS)/func.sdc $(FLAT_BLOCK_CONSTRAINTS)/bist.sdc $(FLAT_REFUSES)/partial
-	$(call REFUSED,MODE=shift CORNER=slow BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/partial OUT=$(FLAT_REFUSES)/partial,$(FLAT_REFUSES)/shift_slow.log,partition constraints without shift)
+	$(call FLAT_REFUSED,MODE=shift CORNER=slow BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/partial OUT=$(FLAT_REFUSES)/partial,$(FLAT_REFUSES)/shift_slow.log,partition constraints without shift)
 	grep "FLAT TIMING FAIL: shift_slow: partition constraints .*/shift.sdc missing" $(FLAT_REFUSES)/shift_slow.log
 
 # partition bist holding what func holds, so the two sessions are the same run
@@ -68,5 +68,5 @@ flat-timing-refuses:
 	  env MODE=$$mode CORNER=slow $(call flat_env,slow) BLOCK_CONSTRAINTS=$(FLAT_REFUSES)/same OUT=$(FLAT_REFUSES)/same \
 	    $(FLAT_STA) > $(FLAT_REFUSES)/same/$${mode}_slow.log 2>&1 & \
 	done; wait
-	$(call REFUSED,MODES="func bist" CORNERS=slow OUT=$(FLAT_REFUSES)/same,$(FLAT_REFUSES)/same.log,func and bist holding the same partition case analysis)
+	$(call FLAT_REFUSED,MODES="func bist" CORNERS=slow OUT=$(FLAT_REFUSES)/same,$(FLAT_REFUSES)/same.log,func and bist holding the same partition case analysis)
 	grep "func and bist slow hold the same case analysis in the partitions" $(FLAT_REFUSES)/same.log
