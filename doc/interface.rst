@@ -33,7 +33,7 @@ same source, with its rising edges on every other rising edge of ``clk``.
      - 1
      - async
      - core reset, active low, asynchronous, taken at both edges through
-       two ``clk`` stages
+       a three-stage ``clk`` synchroniser
    * - ``tapK_data`` (K = 0 to 3)
      - in
      - 48
@@ -550,11 +550,13 @@ after the edge that writes ``CTRL``, and for an ``ABORT`` it falls at the
 fourth.
 
 A command other than ``APPLY`` written while ``STATUS.CORE_RESET`` is 1 is
-refused. ``CORE_RESET`` is a two-stage copy of the core reset on
-``s_axi_aclk``. It rises after the second ``s_axi_aclk`` edge after the
-core domain enters reset and falls after the second ``s_axi_aclk`` edge
-after it leaves reset. A command that reaches the core while the core is
-in reset is lost and sets no ``CMD_ERROR``.
+refused. ``CORE_RESET`` is a copy of the core reset through a three-stage
+synchroniser on ``s_axi_aclk``. It rises after the second ``s_axi_aclk``
+edge after the core domain enters reset and falls after the third
+``s_axi_aclk`` edge after it leaves reset. A command that reaches the core
+while the core is in reset is lost and sets no ``CMD_ERROR``, so a command
+written in the two ``s_axi_aclk`` cycles before ``CORE_RESET`` rises can be
+lost.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -609,9 +611,11 @@ the write address and write data handshakes, or both together, and
 ``BVALID`` is high from that edge. ``ARREADY`` is high while no read data
 is waiting, and ``RVALID`` rises in the cycle after the address handshake.
 Every ready and valid output (``AWREADY``, ``WREADY``, ``BVALID``,
-``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn`` falls. If ``s_axi_aresetn`` rises before ``s_axi_aclk`` edge R0, the ready
-outputs rise at R2, the third edge that sees it high, so the first
-handshake after a reset completes at R3 at the earliest.
+``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn`` falls and
+stays low until the register reset has acted. If ``s_axi_aresetn`` rises
+before ``s_axi_aclk`` edge R0, the ready outputs rise at R3, the fourth edge
+that sees it high, so the first handshake after a reset completes at R4 at
+the earliest.
 
 Resets
 ------
@@ -639,26 +643,29 @@ Resets
        controller, a BIST run (its result is then written to the cleared
        register when it ends)
 
-``rst_n`` is asynchronous, and the block takes both of its edges on
-``clk`` through two stages with no asynchronous clear. Registers of the
-register file sample the core's registers, so the core reset must clear
-the core only just after a clock edge. If ``rst_n`` falls between ``clk``
-edges C - 1 and C, the core domain enters reset just after edge C + 1, and
-it leaves reset just after the second ``clk`` edge after ``rst_n`` rises.
-The core's outputs and the isolation change only just after ``clk`` edges,
-and ``tapK_ready`` can still be high at edges C and C + 1. ``clk`` must run
-while ``rst_n`` is low, for two cycles at least.
+``rst_n`` is asynchronous. It clears the first register of a three-stage
+synchroniser on ``clk`` at once, and the two stages behind it give both
+edges of the core reset. Registers of the register file sample the core's
+registers, so the core reset must clear the core only just after a clock
+edge. If ``rst_n`` falls between ``clk`` edges C - 1 and C, the core domain
+enters reset just after edge C + 1 (C + 2 when the synchroniser takes a
+further cycle), and it leaves reset just after the third ``clk`` edge after
+``rst_n`` rises. The core's outputs and the isolation change only just
+after ``clk`` edges, and ``tapK_ready`` can still be high at edges C and
+C + 1. ``clk`` must run while ``rst_n`` is low, for two cycles at least.
 
 ``s_axi_aresetn`` is asserted asynchronously and released synchronously to
 ``s_axi_aclk``, as the AMBA AXI protocol specification (Clock and reset)
 requires. The ready and valid outputs follow it as *AXI4-Lite behaviour*
 states. Every other register of the register file takes the reset from a
-two-stage synchroniser on ``s_axi_aclk``, because the core reads the
-configuration, ``APPLY_PENDING`` and the command levels as timed data,
-which must change only at ``s_axi_aclk`` edges. If ``s_axi_aresetn`` falls
-between ``s_axi_aclk`` edges k - 1 and k, those registers take their reset
-values at edge k + 2, and the core reads the old configuration and
-``APPLY_PENDING`` until then.
+three-stage synchroniser on ``s_axi_aclk`` built as the one for ``rst_n``,
+because the core reads the configuration, ``APPLY_PENDING`` and the command
+levels as timed data, which must change only at ``s_axi_aclk`` edges. If
+``s_axi_aresetn`` falls between ``s_axi_aclk`` edges k - 1 and k, those
+registers take their reset values at edge k + 2 (k + 3 when the
+synchroniser takes a further cycle), and the core reads the old
+configuration and ``APPLY_PENDING`` until then. A pulse of any length that
+spans an ``s_axi_aclk`` edge resets the register file.
 
 After ``rst_n`` the taps stay not ready until software issues ``START``,
 and ``START`` is refused until a configuration has been applied again

@@ -347,14 +347,16 @@ wire estimate puts long clock wires later than the extraction does, so the
 timing ECO measures each branch again on the extracted routing and adds
 stages to the branches that come out early.
 
-Each reset passes a two-stage synchroniser that samples both of its edges
-and has no asynchronous clear, so the registers that it clears change only
-just after a clock edge. ``rst_n`` passes one on ``clk``, and its output
+Each reset passes a three-stage synchroniser whose first register the
+reset clears at once and whose last two take both edges of the output, so
+the registers that it clears change only just after a clock edge, and
+every pulse that spans a clock edge resets. ``rst_n`` passes one on ``clk``, and its output
 resets the core. The register file copies the core reset through one on
 ``aclk`` (``u_regfile.u_core_reset``) for ``STATUS.CORE_RESET``.
 ``s_axi_aresetn`` clears the AXI4-Lite ready and valid output registers
-directly and every other register of the register file through one on
-``aclk`` (``u_regfile.u_register_reset``). The input delay of
+directly, and they stay low until the register reset has acted. It resets
+every other register of the register file through one on ``aclk``
+(``u_regfile.u_register_reset``). The input delay of
 ``s_axi_aresetn`` times its release, and its assertion, which may come at
 any time, is taken by the output registers' clears and the synchroniser.
 The interface document (Resets) gives the timing at the ports and the
