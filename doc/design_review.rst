@@ -303,3 +303,70 @@ recomputed row by row. The findings:
      - Rails 5 um apart, the density figure and the budget rows
        corrected.
      - run 24, sign-off DRC (0 markers)
+
+Reset synchronisers
+-------------------
+
+The reset scheme was changed so that each reset reaches the other clock
+domain only as timed data: both edges of the core reset and of the
+register file's reset are taken on their clocks, and only the AXI4-Lite
+ready and valid outputs clear at once. The RTL of the change, the
+constraints and the sign-off's crossing entries were read against the
+requirements and the specification, apart from the change's design, with
+cases simulated on the RTL. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``s_axi_aresetn`` low across one ``s_axi_aclk`` edge. The ready and
+       valid outputs cleared at once, but the synchroniser had not yet
+       taken the reset at the first edge after its release, so they
+       reloaded from state that was about to be reset. A write response
+       from before the reset was given, and a read accepted at that edge
+       never returned ``RVALID``.
+     - high
+     - The first synchroniser register is cleared at once and holds the
+       reset until a clock edge, and the outputs stay low until the
+       register reset has acted.
+     - ``resets``, ``reset_sweep``
+   * - C2
+     - A core reset one ``clk`` cycle long fell between two
+       ``s_axi_aclk`` edges, so the register file's copy never saw it.
+       A BIST run ended with neither code 3 nor ``BIST_DONE``, and
+       ``STATUS.CORE_RESET`` never rose.
+     - high
+     - The copy uses the same synchroniser, whose first register the core
+       reset clears at once.
+     - ``reset_sweep``
+   * - C3
+     - A command written after the core had entered reset but before
+       ``STATUS.CORE_RESET`` rose was taken, not refused, and lost in the
+       core's reset without ``CMD_ERROR``.
+     - medium
+     - None in the RTL. The interface states that a command written in
+       the two ``s_axi_aclk`` cycles before ``CORE_RESET`` rises can be
+       lost.
+     - ``resets``
+   * - C4
+     - A master whose valids fell between ``s_axi_aclk`` edges at the
+       assertion of ``s_axi_aresetn`` could leave the register written at
+       that edge with a mixture of bits, which a frame start loads into
+       the shadow before the register reset clears it.
+     - medium
+     - None in the RTL. The integration notes ask the master to drive its
+       valids low at an ``s_axi_aclk`` edge.
+     - not covered: a zero-delay simulation cannot split one capture
+   * - C5
+     - The register reset's first stage was not among the stages that the
+       scan stitch keeps off a chain's end.
+     - low
+     - Added to the stitch's list with the other reset synchronisers'
+       first two registers.
+     - sign-off crossings on the final layout
