@@ -147,16 +147,14 @@ module hmg_regfile (
   logic [15:0] write_mask;
   logic        write_low;
 
-  logic        awready_q;
-  logic        wready_q;
-  logic        bvalid_q;
-
-  assign address_take = s_axi_awvalid & awready_q;
-  assign data_take = s_axi_wvalid & wready_q;
+  // Transfers are taken against the ready outputs, as the master sees them, so that nothing is written
+  // at an edge where s_axi_aresetn has already cleared them.
+  assign address_take = s_axi_awvalid & s_axi_awready;
+  assign data_take = s_axi_wvalid & s_axi_wready;
   assign write_accept = (address_held | address_take) & (data_held | data_take);
   assign address_held_next = (address_held | address_take) & ~write_accept;
   assign data_held_next = (data_held | data_take) & ~write_accept;
-  assign response_next = write_accept | (bvalid_q & ~s_axi_bready);
+  assign response_next = write_accept | (s_axi_bvalid & ~s_axi_bready);
 
   assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
   assign write_data = data_held ? held_data : s_axi_wdata[15:0];
@@ -184,7 +182,7 @@ module hmg_regfile (
     end
   end
 
-  // write handshake, with the outputs as copies that s_axi_aresetn clears at once
+  // write handshake, cleared at once by s_axi_aresetn
   logic awready_next;
   logic wready_next;
   logic bvalid_next;
@@ -194,9 +192,6 @@ module hmg_regfile (
   assign bvalid_next = register_reset_n & response_next;
 
   always_ff @(posedge s_axi_aclk) begin
-    awready_q <= awready_next;
-    wready_q <= wready_next;
-    bvalid_q <= bvalid_next;
     if (!register_reset_n) begin
       s_axi_bresp <= OKAY;
     end else if (write_accept) begin
@@ -373,13 +368,12 @@ module hmg_regfile (
     lane_count_copy <= lane_count;
   end
 
-  logic        arready_q;
-  logic        rvalid_q;
+  // read handshake, cleared at once by s_axi_aresetn
   logic        arready_next;
   logic        rvalid_next;
 
-  assign read_accept = s_axi_arvalid & arready_q;
-  assign read_next = read_accept | (rvalid_q & ~s_axi_rready);
+  assign read_accept = s_axi_arvalid & s_axi_arready;
+  assign read_next = read_accept | (s_axi_rvalid & ~s_axi_rready);
   assign arready_next = register_reset_n & ~read_next;
   assign rvalid_next = register_reset_n & read_next;
   assign read_word = s_axi_araddr[11:2];
@@ -416,8 +410,6 @@ module hmg_regfile (
 
   // read data is taken at the address handshake, so a write at the same edge is not seen
   always_ff @(posedge s_axi_aclk) begin
-    arready_q <= arready_next;
-    rvalid_q <= rvalid_next;
     if (!register_reset_n) begin
       s_axi_rdata <= 32'd0;
       s_axi_rresp <= OKAY;
