@@ -211,9 +211,8 @@ module jadraque_hmg_tb;
   endfunction
 
   // reset edges
-  // rst_n passes two clk stages. The pins show the core reset from the second clk edge after
-  // rst_n falls to the second edge after it rises, and a process woken by an edge sees them
-  // one edge later.
+  // The core enters reset just after the second clk edge after rst_n falls and leaves it just
+  // after the third edge after rst_n rises. A process woken by an edge sees both one edge later.
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = FOREVER;
   longint aresetn_fall_edge = -8;
@@ -230,7 +229,7 @@ module jadraque_hmg_tb;
     aresetn_fall_edge = aclk_cycle + 1;
 
   function automatic bit core_held();
-    return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 3;
+    return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 4;
   endfunction
 
   // last aclk edge at which a read of STATUS still shows CORE_RESET unchanged
@@ -239,7 +238,7 @@ module jadraque_hmg_tb;
   endfunction
 
   function automatic longint core_reset_fall_edge();
-    return aclk_edges_by(rst_rise_cycle + 2) + 2;
+    return aclk_edges_by(rst_rise_cycle + 3) + 3;
   endfunction
 
   // verdict
@@ -1572,14 +1571,14 @@ module jadraque_hmg_tb;
     if (response !== NO_RESPONSE)
       fail("write cut by s_axi_aresetn was answered");
 
-    // The readies rise on the third edge that sees s_axi_aresetn high. A master that raises
-    // valid after the first such edge is served on the fourth.
+    // The readies rise on the fourth edge that sees s_axi_aresetn high. A master that raises
+    // valid after the first such edge is served on the fifth.
     fork
       begin
         axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
-        if (accepted != release_edge + 4)
+        if (accepted != release_edge + 5)
           fail($sformatf("read after s_axi_aresetn accepted at edge %0d, expected %0d",
-                         accepted, release_edge + 4));
+                         accepted, release_edge + 5));
         if (data !== 32'd480 || response !== 2'b00)
           fail($sformatf("FRAME_HEIGHT after s_axi_aresetn reads %08h (%b)", data, response));
       end
@@ -1588,7 +1587,7 @@ module jadraque_hmg_tb;
         longint write_accepted;
         axi_write_at(REG_DIS_MAX, 32'h0000_1234, 4'hF, release_edge + 2, write_response,
                      write_accepted);
-        if (write_accepted != release_edge + 4 || write_response !== 2'b00)
+        if (write_accepted != release_edge + 5 || write_response !== 2'b00)
           fail($sformatf("write after s_axi_aresetn accepted at edge %0d (%b)", write_accepted,
                          write_response));
       end
@@ -2555,7 +2554,7 @@ module jadraque_hmg_tb;
 
   // s_axi_aresetn from one sweep point to another with irq high from a refused command;
   // irq holds to the second aclk edge after the fall, and a read offered after the first edge
-  // that sees the release is served on the fourth
+  // that sees the release is served on the fifth
   task automatic register_reset_sweep(input int point, input logic [31:0] refused,
                                       input string what);
     logic [31:0] data;
@@ -2581,9 +2580,9 @@ module jadraque_hmg_tb;
                      irq_at[0], irq_at[1], irq_at[2], irq_at[3]));
 
     axi_read_at(REG_FRAME_HEIGHT, release_edge + 2, data, response, accepted);
-    if (accepted != release_edge + 4)
+    if (accepted != release_edge + 5)
       fail($sformatf("%s: read after the release accepted at edge %0d, expected %0d", what,
-                     accepted, release_edge + 4));
+                     accepted, release_edge + 5));
     if (data !== 32'd480 || response !== 2'b00)
       fail($sformatf("%s: FRAME_HEIGHT reads %08h (%b)", what, data, response));
     expect_reg(REG_IRQ_STATUS, 32'h3F, 32'h0, what);
