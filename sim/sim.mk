@@ -125,9 +125,9 @@ sim-reset-crossing-refuses:
 	@mkdir -p $(CROSSING_REFUSED)/rtl
 	cp rtl/*.sv $(CROSSING_REFUSED)/rtl/
 	sed -i -e "s/always_ff @(posedge clk) begin/always_ff @(posedge clk or negedge rst_n) begin/" \
-	  -e "s/stage <= {stage\[0\], rst_n};/if (!rst_n) stage <= 2'b00; else stage <= {stage[0], 1'b1};/" \
+	  -e "s/stage <= {stage\[0\], held_n};/if (!rst_n) stage <= 2'b00; else stage <= {stage[0], held_n};/" \
 	  $(CROSSING_REFUSED)/rtl/hmg_reset_sync.sv
-	grep -q "stage <= 2'b00; else stage <= {stage\[0\], 1'b1};" $(CROSSING_REFUSED)/rtl/hmg_reset_sync.sv
+	grep -q "stage <= 2'b00; else stage <= {stage\[0\], held_n};" $(CROSSING_REFUSED)/rtl/hmg_reset_sync.sv
 	@echo "damaged rtl for sim-reset-crossing"
 	@if $(MAKE) --no-print-directory sim-reset-crossing SIM=$(CROSSING_REFUSED) RESET_CROSSING_RTL=$(CROSSING_REFUSED)/rtl \
 	    > $(CROSSING_REFUSED).out 2>&1; then \
