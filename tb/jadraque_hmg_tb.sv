@@ -228,6 +228,15 @@ module jadraque_hmg_tb;
   always @(negedge s_axi_aresetn)
     aresetn_fall_edge = aclk_cycle + 1;
 
+  // no AXI ready or valid output rises from the fall of s_axi_aresetn to edge R3 of its release
+  longint axi_closed_until = -1;
+
+  always @(negedge s_axi_aresetn)
+    axi_closed_until = FOREVER;
+
+  always @(posedge s_axi_aresetn)
+    axi_closed_until = aclk_cycle + 4;
+
   function automatic bit core_held();
     return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 4;
   endfunction
@@ -472,6 +481,9 @@ module jadraque_hmg_tb;
     if (checks_on && $realtime != aclk_rise_time && ((handshake & ~handshake_before) != 0 || s_axi_aresetn))
       fail($sformatf("AXI ready or valid moved %0.3f ns after an aclk edge, now %b",
                      $realtime - aclk_rise_time, handshake));
+    if (checks_on && (handshake & ~handshake_before) != 0 && aclk_cycle < axi_closed_until)
+      fail($sformatf("AXI ready or valid rose to %b on aclk edge %0d, before R3 of the register reset",
+                     handshake, aclk_cycle));
     handshake_before = handshake;
   end
 
@@ -2590,6 +2602,116 @@ module jadraque_hmg_tb;
       fail($sformatf("%s: irq high after the register reset", what));
   endtask
 
+  // s_axi_aresetn low across exactly one aclk edge, with irq high and a write response waiting
+  task automatic register_reset_one_edge(input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint open_edge;
+
+    write_reg(REG_IRQ_ENABLE, 32'h10);
+    command(CMD_FLUSH);
+    wait_clk(12);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: irq low after a refused FLUSH", what));
+
+    // the pins are driven here, with the master idle, so that BREADY stays low
+    @(posedge s_axi_aclk);
+    settle();
+    s_axi_awaddr = REG_DIS_MAX;
+    s_axi_wdata = 32'h0000_0999;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    @(posedge s_axi_aclk);
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("bench: %s: write to DIS_MAX not taken on its edge", what));
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (s_axi_bvalid !== 1'b1)
+      fail($sformatf("bench: %s: no write response waiting before the pulse", what));
+
+    s_axi_aresetn = 1'b0;
+    @(posedge s_axi_aclk);
+    settle();
+    s_axi_aresetn = 1'b1;
+    open_edge = aclk_cycle + 4;
+
+    // readies rise on R3, and the first read is served on R4
+    fork
+      begin
+        axi_read_at(REG_DIS_MAX, open_edge, data, response, accepted);
+        if (accepted != open_edge + 1)
+          fail($sformatf("%s: read after the pulse accepted at edge %0d, expected %0d", what,
+                         accepted, open_edge + 1));
+        if (data !== 32'h0200 || response !== 2'b00)
+          fail($sformatf("%s: DIS_MAX reads %08h (%b), expected the reset value 00000200", what,
+                         data, response));
+      end
+      begin
+        while (aclk_cycle < open_edge - 1)
+          @(posedge s_axi_aclk);
+        settle();
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+          fail($sformatf("%s: readies %b after R2, expected 000", what,
+                         {s_axi_awready, s_axi_wready, s_axi_arready}));
+        @(posedge s_axi_aclk);
+        settle();
+        if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+          fail($sformatf("%s: readies %b after R3, expected 111", what,
+                         {s_axi_awready, s_axi_wready, s_axi_arready}));
+        repeat (3) begin
+          if (s_axi_bvalid !== 1'b0)
+            fail($sformatf("%s: BVALID of the write before the pulse on edge %0d", what, aclk_cycle));
+          @(posedge s_axi_aclk);
+          settle();
+        end
+      end
+    join
+
+    if (irq_at[0] !== 1'b1 || irq_at[1] !== 1'b1 || irq_at[2] !== 1'b1 || irq_at[3] !== 1'b0)
+      fail($sformatf("%s: irq on the four aclk edges after the fall %b%b%b%b, expected 1110", what,
+                     irq_at[0], irq_at[1], irq_at[2], irq_at[3]));
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, what);
+    expect_reg(REG_IRQ_STATUS, 32'h3F, 32'h0, what);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after the register reset", what));
+    write_reg(REG_DIS_MAX, 32'h0200);
+  endtask
+
+  // rst_n low across exactly one clk edge in BIST, on an aclk edge or between two
+  task automatic core_reset_one_edge(input bit on_aclk_edge, input string what);
+    clear_irq();
+    command(CMD_BIST);
+    wait_status(32'h40, 32'h40, 40, what);
+    wait_clk(100);
+
+    @(posedge s_axi_aclk);
+    if (on_aclk_edge)
+      @(posedge clk);
+    settle();
+    core_reset_drive(1'b0);
+    core_reset_forget();
+    @(posedge clk);
+    if ((clk_cycle % 2 == 1) != on_aclk_edge)
+      fail($sformatf("bench: %s: rst_n pulse across clk edge %0d", what, clk_cycle));
+    settle();
+    core_reset_drive(1'b1);
+
+    fork
+      expect_core_entry(4'h0, 4'h0, what);
+      begin
+        expect_core_reset_at(core_reset_rise_edge() + 1, 1'b1, what);
+        expect_core_reset_at(core_reset_fall_edge() + 1, 1'b0, what);
+      end
+    join
+    power_up_wait(what);
+    expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_ABORTED, what);
+    expect_irq(IRQ_BIST_DONE, 1'b1, what);
+  endtask
+
   height_word_t choice_previous [STRIPS][$];
   height_word_t choice_applied [STRIPS][$];
 
@@ -2610,6 +2732,8 @@ module jadraque_hmg_tb;
       expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_ABORTED, what);
       expect_irq(IRQ_BIST_DONE, 1'b1, what);
     end
+    core_reset_one_edge(1'b1, "rst_n across one clk edge in BIST, on an aclk edge");
+    core_reset_one_edge(1'b0, "rst_n across one clk edge in BIST, between aclk edges");
 
     // core reset in row 1, each stream checked from its first height up to the reset
     cfg = smooth_config(2);
@@ -2647,6 +2771,7 @@ module jadraque_hmg_tb;
     wait_status(32'h40, 32'h00, BIST_CYCLES, "BIST across register resets");
     expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_PASS, "BIST across register resets");
     expect_irq(IRQ_BIST_DONE, 1'b1, "BIST across register resets");
+    register_reset_one_edge("s_axi_aresetn across one aclk edge");
 
     // register reset at a frame start with APPLY pending: the next frame is made with the
     // applied configuration or with the shadow as it was, never with a mixture
