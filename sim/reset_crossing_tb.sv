@@ -139,6 +139,21 @@ module reset_crossing_tb;
     repeat (4) @(posedge s_axi_aclk);
   endtask
 
+  // pulses across exactly one edge of their clock
+  task automatic core_reset_one_edge(input bit on_aclk_edge);
+    @(posedge s_axi_aclk);
+    if (on_aclk_edge)
+      @(posedge clk);
+    #1ns rst_n = 1'b0;
+    @(posedge clk) #1ns rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset_one_edge;
+    @(posedge s_axi_aclk) #1ns s_axi_aresetn = 1'b0;
+    @(posedge s_axi_aclk) #1ns s_axi_aresetn = 1'b1;
+    repeat (4) @(posedge s_axi_aclk);
+  endtask
+
   // every configuration register away from its reset value, so that a register reset moves it
   task automatic start_stream;
     axi_write(MOD_MIN, 32'h2020);
@@ -168,7 +183,16 @@ module reset_crossing_tb;
       wait_clk(60 + 37 * point);
       core_reset_pulse(point);
       wait_power_on();
-      expect_read(BIST_RESULT, 32'hFFFF_FFFF);
+      expect_read(BIST_RESULT, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      expect_read(IRQ_STATUS, 32'h02, 32'h02);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_write(IRQ_STATUS, 32'h3F);
+      axi_write(CTRL, 32'h10);
+      wait_clk(100);
+      core_reset_one_edge(phase);
+      wait_power_on();
+      expect_read(BIST_RESULT, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
       expect_read(IRQ_STATUS, 32'h02, 32'h02);
     end
 
@@ -179,8 +203,10 @@ module reset_crossing_tb;
       wait_clk(40);
       register_reset_pulse(point);
     end
+    wait_clk(40);
+    register_reset_one_edge();
     wait_status(32'h01, 32'h41, "BIST across register resets");
-    expect_read(BIST_RESULT, ALL_PASSED);
+    expect_read(BIST_RESULT, ALL_PASSED, 32'hFFFF_FFFF);
 
     // rst_n with a power-off request standing
     pwr_off_req = 1'b1;
@@ -207,6 +233,8 @@ module reset_crossing_tb;
       wait_clk(30);
       register_reset_pulse(point);
     end
+    wait_clk(30);
+    register_reset_one_edge();
     feed_limit = 0;
     axi_write(CTRL, 32'h04);
     wait_status(32'h01, 32'h10F, "ABORT after traffic");
