@@ -355,14 +355,19 @@ cases simulated on the RTL. The findings:
        lost.
      - ``resets``
    * - C4
-     - A master whose valids fell between ``s_axi_aclk`` edges at the
-       assertion of ``s_axi_aresetn`` could leave the register written at
-       that edge with a mixture of bits, which a frame start loads into
-       the shadow before the register reset clears it.
+     - An assertion of ``s_axi_aresetn`` just before an ``s_axi_aclk``
+       edge at which a write completes could leave that register with a
+       mixture of bits, which a frame start loads into the shadow before
+       the register reset clears it. A first fix took transfers against
+       internal copies of the ready outputs, and then a write whose valids
+       the master held until that edge was taken while the pins showed
+       not ready.
      - medium
-     - None in the RTL. The integration notes ask the master to drive its
-       valids low at an ``s_axi_aclk`` edge.
-     - not covered: a zero-delay simulation cannot split one capture
+     - Transfers are taken against the ready outputs as the master sees
+       them. The mixture remains for an assertion inside the setup time
+       of that edge, as the integration notes state.
+     - ``reset_sweep`` for the held valids; the setup window is not
+       covered, since a zero-delay simulation cannot split one capture
    * - C5
      - The register reset's first stage was not among the stages that the
        scan stitch keeps off a chain's end.

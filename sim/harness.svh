@@ -169,7 +169,7 @@ task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
   #1ns s_axi_rready = 1'b0;
 endtask
 
-task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
+task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFF_FFFF);
   logic [31:0] data;
   axi_read(address, data);
   if ((data & mask) !== (value & mask))
