@@ -2712,6 +2712,64 @@ module jadraque_hmg_tb;
     expect_irq(IRQ_BIST_DONE, 1'b1, what);
   endtask
 
+  // CTRL.BIST with its valids held from before the fall of s_axi_aresetn to the first edge after it
+  task automatic register_reset_held_write(input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accepted;
+    longint fall_edge;
+    longint release_edge;
+
+    // a BIST issued here would be taken
+    clear_irq();
+    expect_reg(REG_STATUS, 32'h1CF, 32'h001, {"bench: ", what});
+
+    // the pins are driven here, with the master idle
+    @(posedge s_axi_aclk);
+    settle();
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("bench: %s: readies %b%b before the fall, expected 11", what, s_axi_awready,
+                     s_axi_wready));
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = CMD_BIST;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    #(period_ns / 2.0);
+    s_axi_aresetn = 1'b0;
+    fall_edge = aclk_cycle + 1;
+
+    @(posedge s_axi_aclk);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+      fail($sformatf("%s: readies %b%b on edge %0d after the fall, expected 00", what, s_axi_awready,
+                     s_axi_wready, aclk_cycle));
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    repeat (3)
+      @(posedge s_axi_aclk);
+    settle();
+    s_axi_aresetn = 1'b1;
+    release_edge = aclk_cycle;
+
+    // STATUS read on R4, the first edge that can take a handshake
+    axi_read_at(REG_STATUS, release_edge + 2, data, response, accepted);
+    if (accepted != release_edge + 5)
+      fail($sformatf("%s: STATUS read accepted at edge %0d, expected %0d", what, accepted,
+                     release_edge + 5));
+    if ((data & 32'h1CF) !== 32'h001 || response !== 2'b00)
+      fail($sformatf("%s: STATUS %08h (%b) on edge %0d, expected RUNNING alone, BIST_BUSY 0", what,
+                     data, response, accepted));
+
+    // results read once a BIST taken on the fall edge would have ended
+    while (aclk_cycle < fall_edge + BIST_CYCLES / 2 + 40)
+      @(posedge s_axi_aclk);
+    expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, what);
+    expect_reg(REG_IRQ_STATUS, 32'h3F, 32'h0, what);
+  endtask
+
   height_word_t choice_previous [STRIPS][$];
   height_word_t choice_applied [STRIPS][$];
 
@@ -2719,6 +2777,9 @@ module jadraque_hmg_tb;
     config_t cfg;
     logic [31:0] data;
     int outcomes [2];
+
+    // first, so that no earlier error can end the run before it
+    register_reset_held_write("CTRL.BIST held to the first edge after s_axi_aresetn falls");
 
     // core reset in BIST
     for (int point = 0; point < SWEEP_POINTS; point++) begin
