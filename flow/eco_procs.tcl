@@ -160,7 +160,14 @@ proc legalise_changed {} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  detailed_placement
+
+  # Run 30's second round sized up a flop in tap FIFO 1 that found no gap with its neighbours locked
+  # (DPL-0036), so the unchanged cells in the 20 um squares around each changed one are then freed and
+  # legalised too. The reroute takes every cell that moved.
+  if {[catch detailed_placement]} {
+    puts "eco: [free_neighbours $locked 20] unchanged cells near a changed cell freed for legalising"
+    detailed_placement
+  }
   if {[info exists ::eco_max_move]} {
     set limit [expr {round($::eco_max_move * [$block getDbUnitsPerMicron])}]
     set reverted 0
@@ -180,6 +187,31 @@ proc legalise_changed {} {
   }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+}
+
+# unchanged cells in the squares of a side (um) around each new or resized cell go back to PLACED
+proc free_neighbours {locked radius} {
+  set block [ord::get_db_block]
+  set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
+  set near {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_placed $name] && [lindex [dict get $::eco_placed $name] 0] eq [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $reach}]
+    set row [expr {$y / $reach}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} { dict set near [expr {$column + $dx}],[expr {$row + $dy}] 1 }
+    }
+  }
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    if {![dict exists $near [expr {$x / $reach}],[expr {$y / $reach}]]} continue
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+  return $freed
 }
 
 # Only the nets on cells that changed lose their wires, and the incremental global route gives them guides.
