@@ -56,6 +56,11 @@ elif kind == 'reset':
     text = set_pin(text, name, 'RESET_B', "1'b1")
     change = f'{name} drives {argument} and has no reset'
 
+# one named flop without its reset
+elif kind == 'unreset':
+    text = set_pin(text, argument, 'RESET_B', "1'b1")
+    change = f'{argument} has no reset'
+
 # a clamp gate that passes its input whatever the isolation
 elif kind == 'clamp':
     text = set_pin(text, argument, 'B', "1'b1")

@@ -94,11 +94,12 @@ sim-scan-refuses: $(NETLIST_TOP) $(NETLIST_STRIP)
 	cat $(REFUSED)/scan_trace.log
 	$(call REFUSE,scan,$(REFUSED)/scan_top.v,$(NETLIST_STRIP),^FAIL: chain 9 ,SCAN_TRACE_TOP=$(NETLIST_TOP))
 
-# the AXI write response register loses its reset
+# The register reset's first stage loses its clear, so the register file is never reset. The flop behind
+# s_axi_bvalid without its clear is no test, since its input is held at 0 while the register reset acts.
 sim-xprop-refuses: $(NETLIST_TOP) $(NETLIST_STRIP)
 	@mkdir -p $(REFUSED)
-	python3 -B sim/damage.py reset s_axi_bvalid $(NETLIST_TOP) > $(REFUSED)/xprop_top.v
-	$(call REFUSE,xprop,$(REFUSED)/xprop_top.v,$(NETLIST_STRIP),^FAIL: s_axi_bvalid is x)
+	python3 -B sim/damage.py unreset '\u_regfile.u_register_reset.held_n_reg' $(NETLIST_TOP) > $(REFUSED)/xprop_top.v
+	$(call REFUSE,xprop,$(REFUSED)/xprop_top.v,$(NETLIST_STRIP),^FAIL: irq is x)
 
 # the clamp of hgt0_valid passes while the partitions are off
 sim-power-refuses: $(NETLIST_TOP) $(NETLIST_STRIP)

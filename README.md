@@ -44,11 +44,16 @@ off: its top missed the 1 ns edge on 11 pins. The runs record *Release
 | RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 29, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30 with 1 set aside, 19 of 20 | run 29, sign-off |
 
-**RTL freeze.** The RTL was frozen at commit 1949101. One change came
-after it, in 462d8a9: the tap FIFO and the alignment controller compare
-the row's successor with the frame height instead of the row with the
-frame height less one, which is the same in 12-bit arithmetic and takes a
-subtraction off the top's worst path (runs record, *Worst path*).
+**RTL freeze.** The RTL was frozen at commit 1949101. Two changes came
+after it, each built by a new run of the flow rather than an ECO. In
+462d8a9 the tap FIFO and the alignment controller compare the row's
+successor with the frame height instead of the row with the frame height
+less one, which is the same in 12-bit arithmetic and takes a subtraction
+off the top's worst path (runs record, *Worst path*). From bcf03c5 to
+2f97bfd the reset synchronisers and the register file's reset were
+changed so that neither reset reaches the other clock domain except as
+timed data (runs record *Reset crossings and corner parasitics*, design
+review C1 to C5).
 
 ## Layout of the repository
 
@@ -94,13 +99,19 @@ hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in
 of the top with `--record`, and beside them the project's own checks: the
 floorplan and scan check, the flat clock check (insertion and skew over
 both levels at the slow and fast corners), flat timing in every mode and
-corner, and the four netlist simulations on the routed netlists. `make
+corner, and the four netlist simulations on the routed netlists. Each
+level's final layout is extracted once a corner, with the kit's cut
+resistances and the corner's capacitance scale as the sign-off extracts
+it, and the partition's timing views, flat timing and the flat clock
+check read the corner's file. `make
 ir-maps` draws each rail's drop from the sign-off's IR analysis. Stages
 rerun only when the content of their inputs changes. `build/` may be a
 link to a folder outside the clone.
 
 `make signoff` also runs `make ir-total` once its sign-off runs end
-(static drop of both levels added, scaled to 1.25 times the full-rate power, held to 2% a rail) and
+(static drop of both levels added, scaled to 1.25 times the full-rate power, held to 2% a rail),
+`make spef-compare` (each level's flow extraction of each corner against
+the sign-off's, net by net, within 1%) and
 `make clamp-check` (every partition output to exactly one clamp enabled
 from the always-on isolation register, no top cell or wire inside a
 partition, the netlist against the UPF's isolation list). `make handoff`
@@ -110,13 +121,15 @@ on the top's GDS and fails on a marker over a ratio of 220; `make
 signoff` runs it in the background beside its sign-off runs. `make
 eco-wire-diff` lists the untouched nets whose wiring the top's ECO
 changed, `make detour-study` gives the guides and wires of the slow
-configuration nets (record *Configuration net detours*), and `make
+configuration nets (record *Configuration net detours*; it ran at
+602b5eb on run 24's databases, and the current layout does not need
+it), and `make
 diode-join` lists the lowest metal on which each partition input's diode
 joins its gate.
 
 Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
-sim-reset-crossing-refuses flat-timing-refuses ir-total-refuses
+sim-reset-crossing-refuses spef-compare-refuses flat-timing-refuses ir-total-refuses
 clamp-check-refuses handoff-refuses antenna-strict-refuses`.
 
 ## Release 1.1
