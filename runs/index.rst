@@ -322,6 +322,16 @@ deck on the GDS.
      - 0
      - 0
      - 554,479
+   * - 30
+     - 471cf85
+     - both levels, the top's figures
+     - ``make signoff``: SIGNOFF PASS at both levels; flat timing -0.158 ns at the slow corner
+     - +0.007
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 559,046
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -331,7 +341,8 @@ rounds, and the final top* (runs 12 to 14) and *Closure of the partition, and
 the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
-and 24) and *Release 1.1* (runs 25 to 29), with *Configuration net detours*
+and 24) and *Release 1.1* (runs 25 to 29) and *Reset crossings and corner
+parasitics* (run 30), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

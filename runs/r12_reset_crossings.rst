@@ -86,9 +86,133 @@ sign-off's on all 23,570 nets (capacitance and summed resistance within
 Run 30
 ------
 
-@@RUN
+The partition's stages were built first, from bcf03c5, whose partition
+sources the later commits do not change. The top was built from an empty
+folder from 2f97bfd. Its ECO's second round then stopped in legalising::
+
+    [INFO DPL-0035]  u_tap_fifo1.strip_data\[21\]_reg
+    [ERROR DPL-0036] Detailed placement failed.
+
+The round had sized up that flop, the driver of a 1.01 ns edge, and with
+every unchanged cell locked there was no gap for it in tap FIFO 1's
+region. 471cf85 frees the unchanged cells in the 20 um squares around
+each changed cell when that happens and legalises again. ``make
+signoff`` then restarted from the new content keys: the partition from
+its ECO, since the ECO's procedures are in its key too, and the top from
+its clock tree. The partition's GDS has the MD5 of release 1.1's
+(6b93872c...), and the top's stages repeated the first pass up to the
+failure, so its global route read setup -0.076 ns and hold +0.077 ns on
+the slow and fast estimates, and detailed routing took 1,414 s.
+
+The top's ECO, 1,479 s::
+
+    before setup -1.231 ns
+    before hold -0.012 ns
+    before electrical violations 28
+    eco: round 1, 189 cells new, resized or moved, 368 nets touched, 296 wires removed
+    round2 setup 0.048 ns
+    round2 hold 0.074 ns
+    eco: 756 unchanged cells near a changed cell freed for legalising
+    eco: round 2, 28 cells new, resized or moved, 73 nets touched, 67 wires removed
+    eco: round 3, 0 cells new or resized
+    after setup 0.086 ns
+    after hold 0.080 ns
+    after electrical violations 2
+
+The third round found nothing to change, which no earlier run had shown.
+The two electrical violations left are fanouts over 8 that count antenna
+diodes, as in run 29. The ECO's first reading (-1.231 ns) is worse than
+run 29's (-0.794 ns). The paths behind it were not listed.
+
+``make signoff`` ended after 6,100 s from its restart, with exit 1 for
+flat timing alone. Both sign-off runs compared the locked limits::
+
+    PASS  slack        63 of 63 items passed, 37 s
+    PASS  drc          3 of 3 items passed, 539 s
+    figures: ... power_mw=78.544 period_ns=7.142 setup_slack_ns=0.36407 hold_slack_ns=0.051599 ...
+    SIGNOFF PASS hmg_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  electrical   37 of 37 items passed, 62 s
+    PASS  slack        84 of 84 items passed, 67 s
+    PASS  drc          3 of 3 items passed, 1806 s
+    SIGNOFF PASS jadraque_hmg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's sign-off reads setup +0.007 ns at the slow corner, on the same
+path as the flat miss below (``tap1_valid`` into
+``u_tap_fifo1.strip_data[23]_reg``), and hold +0.081 ns at the fast
+corner. Its worst slew is 0.836 ns at ``u_tap_fifo1._211_/B1``, and its
+port registers lie within 0.237 ns of their mean clock arrival (2.952 ns
+on ``clk`` at the slow corner). ``make spef-compare`` found the flow's
+files of both levels equal to the sign-off's on every net (23,570 and
+24,868). ``make ir-total`` passed (VDD_MRG 1.168%, VSS 1.353%, VDD_AON
+0.537% at 1.25 times), as did the floorplan and scan check, the four
+netlist simulations on the final netlists (scan 176 s, unknowns after
+reset 30 s, power-off 169 s, BIST 26 s), the clamp check and the strict
+antenna deck (10 markers, none over 220, worst 205.6). ``make
+eco-wire-diff``: the ECO touched 470 of 24,812 nets, and 808 untouched
+nets changed their wiring, 492 of them outside the touched nets' guides.
+
+Flat timing on each corner's extraction misses setup at the slow corner
+in func, off and bist::
+
+    func_slow setup wns -0.158 ns, tns -0.246 ns
+    FLAT TIMING FAIL: 3 problems over 4 modes and 3 corners, first: func_slow setup wns -0.158 ns, tns -0.246 ns
+
+The worst path is ``tap1_valid`` into ``u_tap_fifo1.strip_data[23]_reg``.
+The input delay of 2.9 ns counts from the mean clock arrival at the port
+registers, which flat timing puts at 3.261 ns, while the capturing
+register's clock arrives at 2.791 ns. The top's ECO repaired on the
+partitions' timing views and read +0.086 ns. The same layout timed flat
+on the typical files at the slow corner gives +0.043 ns, so the slow
+corner's capacitance costs 0.201 ns there. The miss stands in
+``signoff/pending``. The flat clock check passes on each corner's
+extraction, with skew 0.678 ns slow and 0.298 ns fast (0.663 ns slow on
+the typical files) and insertion 3.381 ns and 1.474 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29 (nominal extraction)
+     - Run 30 (each corner's extraction)
+   * - Top setup, sign-off (slow)
+     - +0.131 ns
+     - +0.007 ns
+   * - Top hold, sign-off (fast)
+     - +0.080 ns
+     - +0.081 ns
+   * - Partition setup and hold, sign-off
+     - +0.364 ns, +0.052 ns
+     - +0.364 ns, +0.052 ns
+   * - Flat setup (slow)
+     - +0.103 ns
+     - -0.158 ns
+   * - Flat hold (fast)
+     - +0.066 ns
+     - +0.072 ns
+   * - Flat clock skew, slow and fast
+     - 0.664 ns, 0.324 ns
+     - 0.678 ns, 0.298 ns
+   * - Flat clock insertion, slow and fast
+     - 3.312 ns, 1.546 ns
+     - 3.381 ns, 1.474 ns
 
 Still open
 ----------
 
-@@OPEN
+- Flat timing misses setup by 0.158 ns at the slow corner (above and
+  ``signoff/pending``). The ECO does not time flat paths, so a repair
+  would need the partitions' registers on the tap input paths in its
+  timing, or a later clock on tap FIFO 1's strip registers.
+- A command written in the two ``s_axi_aclk`` cycles before
+  ``STATUS.CORE_RESET`` rises can be lost without ``CMD_ERROR`` (design
+  review C3).
+- An assertion of ``s_axi_aresetn`` inside the setup time of an edge at
+  which a write completes can leave that register mixed until the
+  register reset clears it (design review C4). No simulation covers it.
+- The sign-off's crossing check takes ``s_axi_aresetn`` as synchronous,
+  since its input delay times it, so it does not verify the register
+  reset's synchroniser.
+- The core reset reaches the register file as the core registers' clear
+  arcs after a ``clk`` edge. Whether the sign-off's timer traces paths
+  through those arcs was not checked; the reset's release at the clears
+  is timed as recovery.

@@ -10,39 +10,40 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** Release 1.1 is the commit tagged `release-1.1`, which holds
-the records of run 29, made from 190a3a4.
-From a clean clone with the specification's locked limits beside it,
-`make signoff` gave SIGNOFF PASS at the partition (`hmg_strip`) and at
-the top (`jadraque_hmg`), the project's own checks passed in the same
-run, and `signoff run signoff/NAME.toml --release` passed at both levels.
-`signoff/pending` is empty. Release 1.0 (119f864, run 24) was not signed
-off: its top missed the 1 ns edge on 11 pins. The runs record *Release
-1.1* gives the figures of runs 25 to 29, and *Release 1.0* those of runs
-23 and 24.
+**Status.** Not signed off. Run 30 is `make signoff` on 471cf85 with the
+locked limits beside the tree. It gave SIGNOFF PASS at the partition
+(`hmg_strip`) and at the top (`jadraque_hmg`), and every project check
+passed except flat timing, which now reads each corner's extraction and
+misses setup by 0.158 ns at the slow corner (`signoff/pending`). Release
+1.1 (tag `release-1.1`, run 29) was signed off with flat timing, the flat
+clock check and the partition's timing views on the nominal extraction,
+and before the reset crossings between the register file and the core
+were mended. Release 1.0 (119f864, run 24) was not signed off. The runs
+records *Reset crossings and corner parasitics* (run 30), *Release 1.1*
+(runs 25 to 29) and *Release 1.0* (runs 23 and 24) give the figures.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.364 ns, top +0.131 ns, both extracted, all modes; flat over both levels +0.103 ns, every mode | run 29: sign-off of each level, `make flat-timing` |
-| Hold, fast corner | 50 ps uncertainty | partition +0.052 ns, top +0.080 ns, flat +0.066 ns | run 29: sign-off of each level, `make flat-timing` |
-| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +3.013 ns setup (slow), +0.136 ns hold (fast); aclk to clk +1.706 ns and +0.181 ns; every crossing timed at 7.142 ns | run 29, `make flat-timing` |
-| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports; partition: func, shift and bist | run 29 |
-| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | run 29, bench `+test=workload` |
-| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,710 top (synthesis counts); 78,249 cells over both levels, buffers and ties aside | run 29, sign-off |
-| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | run 29, `make checks` and sign-off goals |
-| Channels | at most 40 um | 39.84 um | run 29, `make checks` |
-| Clock insertion | at most 5.1 ns, flat | 3.312 ns slow, 1.546 ns fast | run 29, `make clock-check` |
-| Clock skew | at most 0.7 ns, flat | 0.664 ns slow, 0.324 ns fast | run 29, `make clock-check` |
-| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.69%, VSS 0.35%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.65%; both levels at 1.25 times: VDD_MRG 1.168%, VSS 1.249%, VDD_AON 0.539% | run 29: sign-off of each level, `make ir-total` |
-| Slew, slow corner | 1 ns (0.5952 ns at SRAM inputs) | both levels met: partition worst 0.506 ns at an SRAM input, top worst 0.855 ns at `u_tap_fifo1.strip_data[16]_reg/SCE` | run 29, sign-off |
-| Antennas | check_antennas clean; the stricter deck at most 220 | both levels pass; stricter deck on the top's final GDS: 10 markers, none over 220, worst 205.6 on Metal3 (one gate inside `u_strip0`) | run 29, sign-off and `make antenna-strict` |
-| DRC, LVS | clean | both levels 0 markers, LVS clean | run 29, sign-off |
-| Power | | 78.54 mW a partition over the full-rate window; 349.8 mW the whole block | run 29, sign-off |
-| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at each level; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 29 |
-| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 29, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30 with 1 set aside, 19 of 20 | run 29, sign-off |
+| Core clock, slow corner | 140 MHz (7.142 ns) | partition +0.364 ns, top +0.007 ns, both extracted, all modes; flat over both levels -0.158 ns in func, off and bist (missed), +4.590 ns in shift | run 30: sign-off of each level, `make flat-timing` |
+| Hold, fast corner | 50 ps uncertainty | partition +0.052 ns, top +0.081 ns, flat +0.072 ns | run 30: sign-off of each level, `make flat-timing` |
+| AXI4-Lite clock | 70 MHz (14.284 ns), timed with the core clock | flat clk to aclk +2.972 ns setup (slow), +0.157 ns hold (fast); aclk to clk +1.518 ns and +0.212 ns; every crossing timed at 7.142 ns | run 30, `make flat-timing` |
+| Modes | func, off, shift, bist | top: all four timed in its sign-off and in flat timing, where func and bist time different SRAM ports; partition: func, shift and bist | run 30 |
+| Throughput | 560 Mpixel/s | 560.07 Mpixel/s | run 30, bench `+test=workload` |
+| Cells | about 16,000 a partition, 11,000 top | 16,312 partition, 14,776 top (synthesis counts); 78,323 cells over both levels, buffers and ties aside | run 30, sign-off |
+| Outline | 1,201.44 x 1,077.30 um partition, 5,096.16 x 1,300.32 um top | as specified; bands 139.86 um north and 83.16 um south | run 30, `make checks` and sign-off goals |
+| Channels | at most 40 um | 39.84 um | run 30, `make checks` |
+| Clock insertion | at most 5.1 ns, flat | 3.381 ns slow, 1.474 ns fast, each corner's extraction | run 30, `make clock-check` |
+| Clock skew | at most 0.7 ns, flat | 0.678 ns slow, 0.298 ns fast, each corner's extraction | run 30, `make clock-check` |
+| Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.69%, VSS 0.35%; top VDD_AON 0.43%, VDD_MRG 0.25%, VSS 0.73%; both levels at 1.25 times: VDD_MRG 1.168%, VSS 1.353%, VDD_AON 0.537% | run 30: sign-off of each level, `make ir-total` |
+| Slew, slow corner | 1 ns (0.5952 ns at SRAM inputs) | both levels met: partition worst 0.506 ns at an SRAM input, top worst 0.836 ns at `u_tap_fifo1._211_/B1` | run 30, sign-off |
+| Antennas | check_antennas clean; the stricter deck at most 220 | both levels pass; stricter deck on the top's final GDS: 10 markers, none over 220, worst 205.6 on Metal3 (one gate inside `u_strip0`) | run 30, sign-off and `make antenna-strict` |
+| DRC, LVS | clean | both levels 0 markers, LVS clean | run 30, sign-off |
+| Power | | 78.54 mW a partition over the full-rate window; 349.7 mW the whole block | run 30, sign-off |
+| Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the partition and 24 of 24 at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 30 |
+| RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 30, sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20 with 1 set aside; partition 26 of 30 with 1 set aside, 19 of 20 | run 30, sign-off |
 
 **RTL freeze.** The RTL was frozen at commit 1949101. Two changes came
 after it, each built by a new run of the flow rather than an ECO. In
@@ -157,9 +158,7 @@ commit and collected 19 files and a manifest for the partition and 22 and
 a manifest for the top; each manifest names the tagged commit and a clean
 tree, with the level's `make signoff` verdict (SIGNOFF PASS, release
 false, since the release runs wrote their reports to folders of their
-own). The clock arrivals in the integration notes (*Links*) were brought
-to run 29 after the tag. The runs record *Release 1.1* holds the verdicts
-and figures.
+own). The runs record *Release 1.1* holds the verdicts and figures.
 
 ## Release 1.0
 
@@ -184,20 +183,34 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
-- The top's ECO is slow: 6,220 s in run 29, most of it in its first
-  round's detailed route, which spent about 50 minutes in one iteration
-  with one thread busy over tap FIFOs 0 and 1, where Metal3 and Metal5 are
-  full. Its reroutes moved the wiring of 1,245 untouched nets, 754 of them
-  outside the gcells of the touched nets' guides (run 29, `make
-  eco-wire-diff`): the router is not held to those gcells.
-- The top's ECO ends after its third round (`eco_rounds 3`), which in
-  run 29 still changed 10 cells, so no round after it confirmed that
-  nothing was left to repair; the extraction after it and the sign-off
-  judge the result. The rounds that insert hold buffers find no wire left
-  on the nets they touch, which was not traced in the tools' source.
+- Flat timing misses setup by 0.158 ns (TNS -0.246 ns) at the slow corner
+  in func, off and bist, now that it reads each corner's extraction (run
+  30, `signoff/pending`). The worst path is `tap1_valid` into
+  `u_tap_fifo1.strip_data[23]_reg`, whose clock arrives 0.47 ns before
+  the mean arrival that the tap inputs' budget counts from. The top's ECO
+  repairs on the partitions' timing views, where it read +0.086 ns, and
+  does not see that mean.
+- A command written in the two `s_axi_aclk` cycles before
+  `STATUS.CORE_RESET` rises can reach the core in reset and be lost
+  without `CMD_ERROR` (design review C3). An assertion of `s_axi_aresetn`
+  inside the setup time of an edge at which a write completes can leave
+  that register with a mixture of bits until the register reset clears it
+  (C4); no simulation covers that window.
+- The sign-off's crossing check takes `s_axi_aresetn` as synchronous,
+  since its input delay times it, so the register reset's synchroniser is
+  not verified by it. Whether the sign-off's timer traces the core
+  registers' clear arcs, by which the core reset reaches the register
+  file, was not checked.
+- The top's ECO took 1,479 s in run 30 (6,220 s in run 29, where one
+  detailed-route iteration ran about 50 minutes on one thread). Its
+  reroutes moved the wiring of 808 untouched nets, 492 of them outside
+  the gcells of the touched nets' guides (run 30, `make eco-wire-diff`):
+  the router is not held to those gcells. The rounds that insert hold
+  buffers find no wire left on the nets they touch, which was not traced
+  in the tools' source.
 - The flow's extraction after the top's ECO counts antenna diodes as
-  fanout, so it reports three drivers over the fanout of 8 (worst
-  `wire8159`, 21 with 17 diodes); the sign-off's fanout check passes.
+  fanout, so it reports two drivers over the fanout of 8; the sign-off's
+  fanout check passes.
 - On the top, global routing's repair bounds wires at 1,000 um, not the
   500 um that the 1 ns edge asks for: at 500 um its incremental routing
   stopped on congestion (run 17) and, on run 18's placement, inserted 2,289
