@@ -190,6 +190,12 @@ runs record *Release 1.0* holds the verdicts and figures.
   the mean arrival that the tap inputs' budget counts from. The top's ECO
   repairs on the partitions' timing views, where it read +0.086 ns, and
   does not see that mean.
+- Run 30 ran in the working tree, not in a clean clone. Its build
+  folder started empty at 06:36, the partition's stages were built then
+  by stage targets from bcf03c5 (the same content keys as 471cf85's), the
+  top's were cleared and rebuilt from 2f97bfd, and both were redone from
+  the changed stages after 471cf85. The top's sign-off margin in setup is
+  +0.007 ns, on the path that flat timing misses.
 - A command written in the two `s_axi_aclk` cycles before
   `STATUS.CORE_RESET` rises can reach the core in reset and be lost
   without `CMD_ERROR` (design review C3). An assertion of `s_axi_aresetn`
