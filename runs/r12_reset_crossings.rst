@@ -86,8 +86,9 @@ sign-off's on all 23,570 nets (capacitance and summed resistance within
 Run 30
 ------
 
-The partition's stages were built first, from bcf03c5, whose partition
-sources the later commits do not change. The top was built from an empty
+The partition's stages up to routing were built first, by stage targets
+from a8e696f, whose partition sources and scripts up to routing the later
+commits do not change. The top was built from an empty
 folder from 2f97bfd. Its ECO's second round then stopped in legalising::
 
     [INFO DPL-0035]  u_tap_fifo1.strip_data\[21\]_reg

@@ -191,10 +191,11 @@ runs record *Release 1.0* holds the verdicts and figures.
   repairs on the partitions' timing views, where it read +0.086 ns, and
   does not see that mean.
 - Run 30 ran in the working tree, not in a clean clone. Its build
-  folder started empty at 06:36, the partition's stages were built then
-  by stage targets from bcf03c5 (the same content keys as 471cf85's), the
-  top's were cleared and rebuilt from 2f97bfd, and both were redone from
-  the changed stages after 471cf85. The top's sign-off margin in setup is
+  folder started empty, and the partition's stages up to routing were
+  built first by stage targets from a8e696f, whose partition sources and
+  scripts up to routing later commits do not change (the same content
+  keys). The top was cleared and rebuilt from 2f97bfd, and after 471cf85
+  the partition from its ECO and the top from its clock tree were redone. The top's sign-off margin in setup is
   +0.007 ns, on the path that flat timing misses.
 - A command written in the two `s_axi_aclk` cycles before
   `STATUS.CORE_RESET` rises can reach the core in reset and be lost
