@@ -87,11 +87,7 @@ while it is low, for two cycles at least, because the block takes both of
 its edges on ``clk``. ``s_axi_aresetn`` may be asserted at any time and
 must be released synchronously to ``s_axi_aclk``, as the AMBA AXI protocol
 specification (Clock and reset) requires. The timing of both resets at the
-ports is given in the interface document (Resets). An assertion of
-``s_axi_aresetn`` inside the setup time of an ``s_axi_aclk`` edge at which
-a write completes can leave that register with a mixture of old and new
-bits until the register reset clears it two edges later, and a frame start
-in that time loads it into the shadow when ``APPLY_PENDING`` is set.
+ports is given in the interface document (Resets).
 ``pwr_off_req`` and ``pwr_good`` are asynchronous.
 
 Links

@@ -542,8 +542,10 @@ A write of ``CTRL`` issues the commands whose bits are 1. ``APPLY`` is
 always taken. Of the others, only the highest in the order ``ABORT``,
 ``FLUSH``, ``START``, ``BIST`` is issued, and each other one set in the same
 write is refused. A refused command has no effect except setting
-``IRQ_STATUS.CMD_ERROR``. A command reaches the core two ``clk`` cycles
-after its write is accepted and is refused or taken there under the rules
+``IRQ_STATUS.CMD_ERROR``. ``CTRL`` is written at the ``s_axi_aclk`` edge
+after its last write handshake (*AXI4-Lite behaviour*). A command reaches
+the core two ``clk`` cycles after the edge that writes ``CTRL`` and is
+refused or taken there under the rules
 of *Stream control*, *Power control* and *Built-in self-test*. For a
 ``START`` that is taken, ``tapK_ready`` rises at the fifth ``clk`` edge
 after the edge that writes ``CTRL``, and for an ``ABORT`` it falls at the
@@ -566,9 +568,10 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - AXI read address handshake in the cycle whose closing edge writes
-       the same register
-     - the read returns the value before the write
+   * - AXI read address handshake at the edge of the last handshake of a
+       write to the same register, or earlier
+     - the read returns the value before the write; a read whose address
+       handshake is at a later edge returns the written value
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle its event sets it
      - the bit stays set
    * - ``CTRL.APPLY`` in the cycle the shadow's load clears ``APPLY_PENDING``
@@ -604,12 +607,16 @@ AXI4-Lite behaviour
 
 The slave takes one write and one read at a time, and its ready outputs
 come from registers. ``AWREADY`` is high while the slave holds no write
-address and no write response is waiting, and ``WREADY`` likewise for
-write data, so the address and the data may arrive in either order or
-together. The register is written at the edge that completes the later of
-the write address and write data handshakes, or both together, and
-``BVALID`` is high from that edge. ``ARREADY`` is high while no read data
-is waiting, and ``RVALID`` rises in the cycle after the address handshake.
+address, no write is being applied and no write response is waiting, and
+``WREADY`` likewise for write data, so the address and the data may arrive
+in either order or together. Each handshake is taken into a register of its
+own at its edge, and the transfer is applied at the next edge: the register
+is written at the ``s_axi_aclk`` edge after the one that completes the later
+of the write address and write data handshakes, or both together, and
+``BVALID`` is high from that edge. ``ARREADY`` is high while no read is being
+taken and no read data is waiting. The read data are taken at the edge after
+the address handshake, and ``RVALID`` is high from that edge, so a read
+returns the registers as they stand in the cycle after its handshake.
 Every ready and valid output (``AWREADY``, ``WREADY``, ``BVALID``,
 ``ARREADY``, ``RVALID``) clears as soon as ``s_axi_aresetn`` falls and
 stays low until the register reset has acted. If ``s_axi_aresetn`` rises
@@ -657,7 +664,11 @@ C + 1. ``clk`` must run while ``rst_n`` is low, for two cycles at least.
 ``s_axi_aresetn`` is asserted asynchronously and released synchronously to
 ``s_axi_aclk``, as the AMBA AXI protocol specification (Clock and reset)
 requires. The ready and valid outputs follow it as *AXI4-Lite behaviour*
-states. Every other register of the register file takes the reset from a
+states. Since they clear at once, a fall of ``s_axi_aresetn`` just before
+the edge of a handshake decides only the register that takes that
+handshake, so a write or read that it cuts is taken whole or lost whole.
+A write whose last handshake was taken is applied at the next edge, and a
+frame start before the register reset acts can load it into the shadow. Every other register of the register file takes the reset from a
 three-stage synchroniser on ``s_axi_aclk`` built as the one for ``rst_n``,
 because the core reads the configuration, ``APPLY_PENDING`` and the command
 levels as timed data, which must change only at ``s_axi_aclk`` edges. If

@@ -127,15 +127,24 @@ module hmg_regfile (
   endfunction
 
   // write channel
-  // the write takes the address and the data from their holding registers, or from
-  // the bus when its handshake is at the same edge
+  // Each handshake is taken into one register at its edge, address_taken or data_taken, and the
+  // address, data and strobes are loaded beside them at every edge. The write is applied at the
+  // next edge from those registers, or from the holding registers for the half that came first.
+  // s_axi_aresetn clears the ready outputs at once, so a fall just before a handshake's edge can
+  // decide only the one register that takes that handshake: the write is then taken or lost whole,
+  // and no input of a register that the core reads moves between edges.
+  logic        address_take;
+  logic        data_take;
+  logic        address_taken;
+  logic        data_taken;
+  logic [9:0]  taken_word;
+  logic [15:0] taken_data;
+  logic [1:0]  taken_strobe;
   logic        address_held;
   logic [9:0]  held_word;
   logic        data_held;
   logic [15:0] held_data;
   logic [1:0]  held_strobe;
-  logic        address_take;
-  logic        data_take;
   logic        address_held_next;
   logic        data_held_next;
   logic        response_next;
@@ -147,18 +156,36 @@ module hmg_regfile (
   logic [15:0] write_mask;
   logic        write_low;
 
-  // Transfers are taken against the ready outputs, as the master sees them, so that nothing is written
+  // Transfers are taken against the ready outputs, as the master sees them, so that nothing is taken
   // at an edge where s_axi_aresetn has already cleared them.
   assign address_take = s_axi_awvalid & s_axi_awready;
   assign data_take = s_axi_wvalid & s_axi_wready;
-  assign write_accept = (address_held | address_take) & (data_held | data_take);
-  assign address_held_next = (address_held | address_take) & ~write_accept;
-  assign data_held_next = (data_held | data_take) & ~write_accept;
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
+      address_taken <= 1'b0;
+      data_taken <= 1'b0;
+      taken_word <= 10'd0;
+      taken_data <= 16'd0;
+      taken_strobe <= 2'd0;
+    end else begin
+      address_taken <= address_take;
+      data_taken <= data_take;
+      taken_word <= s_axi_awaddr[11:2];
+      taken_data <= s_axi_wdata[15:0];
+      taken_strobe <= s_axi_wstrb[1:0];
+    end
+  end
+
+  // from here on every term comes from registers of this clock
+  assign write_accept = (address_held | address_taken) & (data_held | data_taken);
+  assign address_held_next = (address_held | address_taken) & ~write_accept;
+  assign data_held_next = (data_held | data_taken) & ~write_accept;
   assign response_next = write_accept | (s_axi_bvalid & ~s_axi_bready);
 
-  assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
-  assign write_data = data_held ? held_data : s_axi_wdata[15:0];
-  assign write_strobe = data_held ? held_strobe : s_axi_wstrb[1:0];
+  assign write_word = address_held ? held_word : taken_word;
+  assign write_data = data_held ? held_data : taken_data;
+  assign write_strobe = data_held ? held_strobe : taken_strobe;
   assign write_mask = {{8{write_strobe[1]}}, {8{write_strobe[0]}}};
   assign write_low = write_accept & write_strobe[0];
 
@@ -172,12 +199,12 @@ module hmg_regfile (
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      if (address_take) begin
-        held_word <= s_axi_awaddr[11:2];
+      if (address_taken) begin
+        held_word <= taken_word;
       end
-      if (data_take) begin
-        held_data <= s_axi_wdata[15:0];
-        held_strobe <= s_axi_wstrb[1:0];
+      if (data_taken) begin
+        held_data <= taken_data;
+        held_strobe <= taken_strobe;
       end
     end
   end
@@ -187,8 +214,9 @@ module hmg_regfile (
   logic wready_next;
   logic bvalid_next;
 
-  assign awready_next = register_reset_n & ~address_held_next & ~response_next;
-  assign wready_next = register_reset_n & ~data_held_next & ~response_next;
+  // a half taken at this edge closes its channel until the write's response has been taken
+  assign awready_next = register_reset_n & ~address_take & ~address_held_next & ~response_next;
+  assign wready_next = register_reset_n & ~data_take & ~data_held_next & ~response_next;
   assign bvalid_next = register_reset_n & response_next;
 
   always_ff @(posedge s_axi_aclk) begin
@@ -351,7 +379,11 @@ module hmg_regfile (
   assign irq = |(irq_status & irq_enable);
 
   // read channel
-  logic        read_accept;
+  // As for writes, the address handshake is taken into one register, read_taken, with the address
+  // loaded beside it at every edge, and the read data are taken at the next edge.
+  logic        read_take;
+  logic        read_taken;
+  logic [9:0]  taken_read_word;
   logic        read_next;
   logic [9:0]  read_word;
   logic [31:0] read_value;
@@ -372,11 +404,22 @@ module hmg_regfile (
   logic        arready_next;
   logic        rvalid_next;
 
-  assign read_accept = s_axi_arvalid & s_axi_arready;
-  assign read_next = read_accept | (s_axi_rvalid & ~s_axi_rready);
-  assign arready_next = register_reset_n & ~read_next;
+  assign read_take = s_axi_arvalid & s_axi_arready;
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!register_reset_n) begin
+      read_taken <= 1'b0;
+      taken_read_word <= 10'd0;
+    end else begin
+      read_taken <= read_take;
+      taken_read_word <= s_axi_araddr[11:2];
+    end
+  end
+
+  assign read_next = read_taken | (s_axi_rvalid & ~s_axi_rready);
+  assign arready_next = register_reset_n & ~read_take & ~read_next;
   assign rvalid_next = register_reset_n & read_next;
-  assign read_word = s_axi_araddr[11:2];
+  assign read_word = taken_read_word;
   assign status = {23'd0, core_reset, off_request, bist_busy, cfg_loaded, apply_pending, stream, off_ack, running};
   assign coef0_padded = 64'(coef0);
   assign coef1_padded = 64'(coef1);
@@ -408,12 +451,13 @@ module hmg_regfile (
     endcase
   end
 
-  // read data is taken at the address handshake, so a write at the same edge is not seen
+  // read data are taken at the edge after the address handshake, where a write whose last handshake
+  // was at the same edge is applied and so not seen
   always_ff @(posedge s_axi_aclk) begin
     if (!register_reset_n) begin
       s_axi_rdata <= 32'd0;
       s_axi_rresp <= OKAY;
-    end else if (read_accept) begin
+    end else if (read_taken) begin
       s_axi_rdata <= read_value;
       s_axi_rresp <= mapped(read_word) ? OKAY : SLVERR;
     end

@@ -39,7 +39,7 @@ set_output_delay {*}$core -max 3.6 [get_ports pwr_off_ack] ;# core register, rea
 set_output_delay {*}$core -min 0.0 [get_ports pwr_off_ack]
 # the power requests are asynchronous and pass two-stage synchronisers, so they are bounded to one core period instead
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_good}]
-# the core reset enters a two-stage synchroniser, and in test mode reaches every reset across the die through the bypass, so it gets a longer bound
+# the core reset enters a three-stage synchroniser, and in test mode reaches every reset across the die through the bypass, so it gets a longer bound
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 # with the bound above in place, their hold and removal checks carry no meaning
 set_false_path -hold -from [get_ports {pwr_off_req pwr_good rst_n}]
