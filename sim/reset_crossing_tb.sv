@@ -74,6 +74,84 @@ module reset_crossing_tb;
   always @(dut.off_request) crossing(17);
   always @(dut.core_rst_n) crossing(18);
 
+  // write side of the register file
+  // The write enable and the write terms of the registers that the core reads must move only at a
+  // rising edge of s_axi_aclk. A move at the instant s_axi_aresetn falls would let one capture
+  // split a register.
+  localparam int WRITE_NETS = 7;
+
+  string write_name [WRITE_NETS] = '{"write_accept", "write_word", "write_data", "write_mask", "issued",
+    "apply_bit", "irq_clear"};
+  int write_moves [WRITE_NETS];
+  int write_off_edge [WRITE_NETS];
+  int write_at_fall [WRITE_NETS];
+  realtime aresetn_fall_time = -1.0;
+
+  initial
+    foreach (write_moves[net]) begin
+      write_moves[net] = 0;
+      write_off_edge[net] = 0;
+      write_at_fall[net] = 0;
+    end
+
+  always @(negedge s_axi_aresetn) aresetn_fall_time = $realtime;
+
+  task automatic write_side(input int net);
+    longint at_ps;
+    if (watching) begin
+      write_moves[net]++;
+      at_ps = longint'($realtime * 1000.0);
+      if ((at_ps - RISE_PS) % ACLK_PS != 0) begin
+        if ($realtime == aresetn_fall_time) begin
+          if (write_at_fall[net] == 0)
+            fail($sformatf("dut.u_regfile.%0s moved at the fall of s_axi_aresetn", write_name[net]));
+          write_at_fall[net]++;
+        end else begin
+          if (write_off_edge[net] == 0)
+            fail($sformatf("dut.u_regfile.%0s moved off an s_axi_aclk edge by %0.3f ns", write_name[net],
+                           ((at_ps - RISE_PS) % ACLK_PS) / 1000.0));
+          write_off_edge[net]++;
+        end
+      end
+    end
+  endtask
+
+  always @(dut.u_regfile.write_accept) write_side(0);
+  always @(dut.u_regfile.write_word) write_side(1);
+  always @(dut.u_regfile.write_data) write_side(2);
+  always @(dut.u_regfile.write_mask) write_side(3);
+  always @(dut.u_regfile.issued) write_side(4);
+  always @(dut.u_regfile.apply_bit) write_side(5);
+  always @(dut.u_regfile.irq_clear) write_side(6);
+
+  // A write offered with both readies high and cut by s_axi_aresetn a little before the edge that
+  // would complete it, with the address taken one edge earlier when address_first is set.
+  task automatic write_cut(input logic [11:0] address, input logic [31:0] data, input int before_ps,
+                           input bit address_first);
+    @(posedge s_axi_aclk) #1ns;
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("write cut at 0x%03h: readies %b%b before the trial", address, s_axi_awready, s_axi_wready));
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    if (address_first) begin
+      @(posedge s_axi_aclk) #1ns;
+      s_axi_awvalid = 1'b0;
+    end
+    s_axi_wvalid = 1'b1;
+    #((ACLK_PS - 1000 - before_ps) / 1000.0);
+    s_axi_aresetn = 1'b0;
+    @(posedge s_axi_aclk) #1ns;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    repeat (2) @(posedge s_axi_aclk);
+    #1ns s_axi_aresetn = 1'b1;
+    repeat (5) @(posedge s_axi_aclk);
+  endtask
+
   // taps offer a word on every cycle up to the limit
   int feed_limit = 0;
   int fed [4] = '{0, 0, 0, 0};
@@ -169,12 +247,23 @@ module reset_crossing_tb;
 
   logic [15:0] shadow;
   int outcomes [2] = '{0, 0};
+  int cut_before_ps [4] = '{100, 300, 1000, 3000};
 
   initial begin
     run_clocks();
     reset_all();
     watching = 1'b1;
     wait_power_on();
+
+    // configuration, interrupt and CTRL writes cut by s_axi_aresetn
+    foreach (cut_before_ps[cut]) begin
+      write_cut(DIS_MAX, 32'hA5A5, cut_before_ps[cut], cut % 2);
+      expect_read(DIS_MAX, 32'h0200, 32'hFFFF);
+      write_cut(IRQ_ENABLE, 32'h3F, cut_before_ps[cut], cut % 2);
+      expect_read(IRQ_ENABLE, 32'h0, 32'h3F);
+      write_cut(CTRL, 32'h08, cut_before_ps[cut], (cut + 1) % 2);
+      expect_read(STATUS, 32'h0, 32'h10);
+    end
 
     // rst_n in BIST
     for (int point = 0; point < POINTS; point++) begin
@@ -281,6 +370,12 @@ module reset_crossing_tb;
         fail($sformatf("dut.%0s never moved", net_name[net]));
       if (off_edge[net] > 0)
         $display("FAIL: dut.%0s moved off its clock edge %0d times", net_name[net], off_edge[net]);
+    end
+    foreach (write_moves[net]) begin
+      $display("dut.u_regfile.%0s moved %0d times, %0d at a fall of s_axi_aresetn, %0d otherwise off an edge",
+               write_name[net], write_moves[net], write_at_fall[net], write_off_edge[net]);
+      if (write_moves[net] == 0)
+        fail($sformatf("dut.u_regfile.%0s never moved", write_name[net]));
     end
     report_result();
   end

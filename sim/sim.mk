@@ -119,8 +119,9 @@ RESET_CROSSING_RTL ?= rtl
 sim-reset-crossing: $(SIM)/sg13g2_stdcell.v
 	$(call SIMULATE,reset_crossing_tb,$(addprefix $(RESET_CROSSING_RTL)/,$(notdir $(FILES_jadraque_hmg))),,,reset-crossing)
 
-# The reset synchroniser of a copy of the rtl clears its stages as soon as its reset falls. The
-# recipe keeps its own folder name, because REFUSED is taken as a macro name by flat_timing.mk.
+# The reset synchroniser of a copy of the rtl clears its stages as soon as its reset falls, and in a
+# second copy the register file's write enable is built from the ready outputs again. The recipe keeps
+# its own folder name, because REFUSED is taken as a macro name by flat_timing.mk.
 CROSSING_REFUSED = $(SIM)/refuses/reset-crossing
 sim-reset-crossing-refuses:
 	@mkdir -p $(CROSSING_REFUSED)/rtl
@@ -136,6 +137,18 @@ sim-reset-crossing-refuses:
 	@grep -m 1 "^FAIL: dut.core_rst_n moved off a clk edge" $(CROSSING_REFUSED)/reset-crossing.log \
 	  || { echo "FAIL: sim-reset-crossing failed otherwise, see $(CROSSING_REFUSED).out"; exit 1; }
 	@echo "PASS: sim-reset-crossing refuses the asynchronous clear"
+	@mkdir -p $(CROSSING_REFUSED)_write/rtl
+	cp rtl/*.sv $(CROSSING_REFUSED)_write/rtl/
+	sed -i "s/assign write_accept = (address_held | address_taken) & (data_held | data_taken);/assign write_accept = (address_held | address_take) \& (data_held | data_take);/" \
+	  $(CROSSING_REFUSED)_write/rtl/hmg_regfile.sv
+	grep -q "assign write_accept = (address_held | address_take) & (data_held | data_take);" $(CROSSING_REFUSED)_write/rtl/hmg_regfile.sv
+	@echo "damaged rtl for sim-reset-crossing: the write enable taken from the ready outputs"
+	@if $(MAKE) --no-print-directory sim-reset-crossing SIM=$(CROSSING_REFUSED)_write RESET_CROSSING_RTL=$(CROSSING_REFUSED)_write/rtl \
+	    > $(CROSSING_REFUSED)_write.out 2>&1; then \
+	  echo "FAIL: sim-reset-crossing passed a write enable built from the ready outputs"; exit 1; fi
+	@grep -m 1 "^FAIL: dut.u_regfile.write_accept moved at the fall of s_axi_aresetn" $(CROSSING_REFUSED)_write/reset-crossing.log \
+	  || { echo "FAIL: sim-reset-crossing failed otherwise, see $(CROSSING_REFUSED)_write.out"; exit 1; }
+	@echo "PASS: sim-reset-crossing refuses the write enable built from the ready outputs"
 
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
