@@ -364,10 +364,14 @@ cases simulated on the RTL. The findings:
        not ready.
      - medium
      - Transfers are taken against the ready outputs as the master sees
-       them. The mixture remains for an assertion inside the setup time
-       of that edge, as the integration notes state.
-     - ``reset_sweep`` for the held valids; the setup window is not
-       covered, since a zero-delay simulation cannot split one capture
+       them. Each handshake is taken into one register at its edge, with
+       the address, data and strobes loaded beside it at every edge, and
+       the transfer is applied at the next edge. An assertion inside the
+       setup time of that edge then decides only that register, so the
+       write is taken or lost whole.
+     - ``reset_sweep`` for the held valids; ``sim-reset-crossing`` watches
+       the write enable and write terms across twelve cut writes, and
+       fails on the register file before this fix
    * - C5
      - The register reset's first stage was not among the stages that the
        scan stitch keeps off a chain's end.

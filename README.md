@@ -90,9 +90,14 @@ runs `signoff run --early` on both levels' placed databases. It also runs
 `rst_n` and `s_axi_aresetn` at eight points across the `s_axi_aclk` period
 in BIST, in traffic and at a frame start with `APPLY_PENDING` set, and
 fails when a net between the two domains moves off a rising edge of the
-clock that launches it. `make sim-reset-crossing-refuses` runs it on a copy
-of the RTL whose reset synchroniser clears its stages as soon as its reset
-falls, which it must refuse.
+clock that launches it. It also cuts twelve configuration, interrupt and
+`CTRL` writes with `s_axi_aresetn` 0.1 to 3 ns before the edge that
+would complete them, and fails when the register file's write enable or a
+write term of a register that the core reads moves anywhere but at an
+`s_axi_aclk` edge. `make sim-reset-crossing-refuses` runs it on two
+damaged copies of the RTL, which it must refuse: one whose reset
+synchroniser clears its stages as soon as its reset falls, and one whose
+write enable is built from the ready outputs again.
 
 `make signoff` rebuilds every level from a clean checkout to GDS with its
 hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC in
@@ -199,10 +204,7 @@ runs record *Release 1.0* holds the verdicts and figures.
   +0.007 ns, on the path that flat timing misses.
 - A command written in the two `s_axi_aclk` cycles before
   `STATUS.CORE_RESET` rises can reach the core in reset and be lost
-  without `CMD_ERROR` (design review C3). An assertion of `s_axi_aresetn`
-  inside the setup time of an edge at which a write completes can leave
-  that register with a mixture of bits until the register reset clears it
-  (C4); no simulation covers that window.
+  without `CMD_ERROR` (design review C3).
 - The sign-off's crossing check takes `s_axi_aresetn` as synchronous,
   since its input delay times it, so the register reset's synchroniser is
   not verified by it. Whether the sign-off's timer traces the core
