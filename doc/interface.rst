@@ -664,19 +664,23 @@ C + 1. ``clk`` must run while ``rst_n`` is low, for two cycles at least.
 ``s_axi_aresetn`` is asserted asynchronously and released synchronously to
 ``s_axi_aclk``, as the AMBA AXI protocol specification (Clock and reset)
 requires. The ready and valid outputs follow it as *AXI4-Lite behaviour*
-states. Since they clear at once, a fall of ``s_axi_aresetn`` just before
-the edge of a handshake decides only the register that takes that
-handshake, so a write or read that it cuts is taken whole or lost whole.
-A write whose last handshake was taken is applied at the next edge, and a
-frame start before the register reset acts can load it into the shadow. Every other register of the register file takes the reset from a
+states. Every other register of the register file takes the reset from a
 three-stage synchroniser on ``s_axi_aclk`` built as the one for ``rst_n``,
 because the core reads the configuration, ``APPLY_PENDING`` and the command
 levels as timed data, which must change only at ``s_axi_aclk`` edges. If
 ``s_axi_aresetn`` falls between ``s_axi_aclk`` edges k - 1 and k, those
 registers take their reset values at edge k + 2 (k + 3 when the
-synchroniser takes a further cycle), and the core reads the old
-configuration and ``APPLY_PENDING`` until then. A pulse of any length that
-spans an ``s_axi_aclk`` edge resets the register file.
+synchroniser takes a further cycle). A pulse of any length that spans an
+``s_axi_aclk`` edge resets the register file.
+
+Until the register reset acts, the core reads the configuration,
+``APPLY_PENDING`` and the command levels as the register file holds them,
+and a frame start in that time loads the configuration into the shadow.
+A write whose last handshake was at edge k - 1 is applied at edge k, and
+so is seen there. Because the ready outputs clear at once, a fall just
+before edge k decides only the register that takes that edge's handshake,
+so a write or read that it cuts is taken whole or lost whole. A write
+taken at edge k is applied at edge k + 1, before the register reset acts.
 
 After ``rst_n`` the taps stay not ready until software issues ``START``,
 and ``START`` is refused until a configuration has been applied again
