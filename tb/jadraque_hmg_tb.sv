@@ -241,7 +241,7 @@ module jadraque_hmg_tb;
     return clk_cycle >= rst_fall_cycle + 3 && clk_cycle < rst_rise_cycle + 4;
   endfunction
 
-  // last aclk edge at which a read of STATUS still shows CORE_RESET unchanged
+  // last aclk edge at which read data taken from STATUS still show CORE_RESET unchanged
   function automatic longint core_reset_rise_edge();
     return aclk_edges_by(rst_fall_cycle + 2) + 2;
   endfunction
@@ -489,8 +489,9 @@ module jadraque_hmg_tb;
 
   // axi4-lite master
   // Each direction is served by its own process from a request queue, and callers only post
-  // a request and wait, which keeps the generated code small. A transfer ends on the edge of
-  // its last handshake, and the next one can follow at once.
+  // a request and wait, which keeps the generated code small. accepted is the edge of the
+  // last handshake. The slave applies a write and takes read data at the edge after it, and
+  // the master sees BVALID or RVALID on the edge after that.
   typedef struct {
     logic [11:0] address;
     logic [31:0] data;
@@ -550,8 +551,10 @@ module jadraque_hmg_tb;
           address_done = 1'b1;
           result.accepted = aclk_cycle;
         end
-        if (!data_done && s_axi_wready)
+        if (!data_done && s_axi_wready) begin
           data_done = 1'b1;
+          result.accepted = aclk_cycle;
+        end
         if (address_done && data_done && s_axi_bvalid)
           fail($sformatf("write response of %03h before its write was accepted", request.address));
         guard++;
@@ -577,8 +580,13 @@ module jadraque_hmg_tb;
         end else if (guard > 100) begin
           fail($sformatf("no write response for %03h", request.address));
           guard = -1;
-        end else if (guard == 1 && !s_axi_bvalid) begin
-          fail($sformatf("write response of %03h not in the cycle after acceptance",
+        end else if (guard == 1 && s_axi_bvalid) begin
+          fail($sformatf("write response of %03h before its write edge", request.address));
+        end else if (guard == 1 && (s_axi_awready || s_axi_wready)) begin
+          fail($sformatf("AXI write ready high while the write of %03h is applied",
+                         request.address));
+        end else if (guard == 2 && !s_axi_bvalid) begin
+          fail($sformatf("write response of %03h not in the cycle after its write edge",
                          request.address));
         end
       end while (guard >= 0 && !s_axi_bvalid);
@@ -632,8 +640,13 @@ module jadraque_hmg_tb;
         end else if (guard > 100) begin
           fail($sformatf("no read data for %03h", request.address));
           guard = -1;
-        end else if (guard == 1 && !s_axi_rvalid) begin
-          fail($sformatf("read data of %03h not in the cycle after acceptance", request.address));
+        end else if (guard == 1 && s_axi_rvalid) begin
+          fail($sformatf("read data of %03h before the edge that takes them", request.address));
+        end else if (guard == 1 && s_axi_arready) begin
+          fail($sformatf("ARREADY high while the read of %03h is taken", request.address));
+        end else if (guard == 2 && !s_axi_rvalid) begin
+          fail($sformatf("read data of %03h not in the cycle after the edge that takes them",
+                         request.address));
         end
       end while (guard >= 0 && !s_axi_rvalid);
       if (guard >= 0) begin
@@ -672,6 +685,11 @@ module jadraque_hmg_tb;
     response = read_results[ticket - 1].response;
     accepted = read_results[ticket - 1].accepted;
   endtask
+
+  // edge at which a write is applied or read data are taken, -1 for a transfer never accepted
+  function automatic longint transfer_edge(input longint accepted);
+    return (accepted < 0) ? -1 : accepted + 1;
+  endfunction
 
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] response;
@@ -1160,14 +1178,15 @@ module jadraque_hmg_tb;
     wait_status(32'h103, 32'h001, 400, what);
   endtask
 
-  // STATUS.CORE_RESET read by an address handshake on one given aclk edge
+  // STATUS.CORE_RESET in read data taken on one given aclk edge, one edge after the handshake
   task automatic expect_core_reset_at(input longint at_edge, input logic value, input string what);
     logic [31:0] data;
     logic [1:0] response;
     longint accepted;
-    axi_read_at(REG_STATUS, at_edge, data, response, accepted);
-    if (accepted != at_edge)
-      fail($sformatf("bench: %s: STATUS read accepted at edge %0d, not %0d", what, accepted, at_edge));
+    axi_read_at(REG_STATUS, at_edge - 1, data, response, accepted);
+    if (transfer_edge(accepted) != at_edge)
+      fail($sformatf("bench: %s: STATUS read taken at edge %0d, not %0d", what,
+                     transfer_edge(accepted), at_edge));
     else if (data[ST_CORE_RESET] !== value)
       fail($sformatf("%s: STATUS %08h on aclk edge %0d, CORE_RESET should be %b", what, data,
                      at_edge, value));
@@ -1453,7 +1472,7 @@ module jadraque_hmg_tb;
     fork
       begin
         expect_core_reset_at(core_reset_rise_edge(), 1'b0, "core reset entry");
-        expect_core_reset_at(core_reset_rise_edge() + 2, 1'b1, "core reset entry");
+        expect_core_reset_at(core_reset_rise_edge() + 3, 1'b1, "core reset entry");
       end
       // the core goes on for two clk edges, so the taps may still take words on them
       begin
@@ -1520,7 +1539,7 @@ module jadraque_hmg_tb;
       wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, "before mid-row core reset");
       core_reset_assert();
 
-      // A START taken before CORE_RESET rises reaches the core in reset and is lost
+      // A START written before CORE_RESET rises reaches the core in reset and is lost
       // without CMD_ERROR.
       fork
         expect_core_entry(4'hF, 4'hF, "mid-row core reset");
@@ -1528,9 +1547,9 @@ module jadraque_hmg_tb;
           expect_core_reset_at(core_reset_rise_edge() + 1, 1'b1, "mid-row core reset entry");
         end
         begin
-          axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
-          if (accepted != core_reset_rise_edge())
-            fail("bench: START before CORE_RESET rose not accepted on its edge");
+          axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge() - 1, response, accepted);
+          if (transfer_edge(accepted) != core_reset_rise_edge())
+            fail("bench: START before CORE_RESET rose not written on its edge");
         end
       join
       core_reset_release();
@@ -1567,7 +1586,7 @@ module jadraque_hmg_tb;
       begin
         axi_write_at(REG_IRQ_ENABLE, 32'h0, 4'hF, 0, response, accepted);
       end
-      // the write is taken on the first edge and its response is due on the second
+      // the write is taken on the first edge, and the fall clears BVALID before it can rise
       begin
         @(posedge s_axi_aclk);
         settle();
@@ -1700,16 +1719,18 @@ module jadraque_hmg_tb;
     wait_sent(frame_end[0], 20000, "collision warm-up");
     wait_clk(200);
 
-    // find the edge that clears APPLY_PENDING, polling every other edge from two phases
-    for (int phase = 0; phase < 2; phase++) begin
+    // find the edge that clears APPLY_PENDING, polling every third edge from three phases
+    for (int phase = 0; phase < 3; phase++) begin
       command(CMD_APPLY);
       wait_clk(20);
       timed_frame_start(cfg, base_edge);
-      for (int poll = 0; poll < 24; poll++) begin
-        axi_read_at(REG_STATUS, base_edge + 2 + phase + 2 * poll, data, response, accepted);
-        if (!seen.exists(int'(accepted - base_edge)))
-          seen[int'(accepted - base_edge)] = data[ST_APPLY_PENDING];
-        else if (seen[int'(accepted - base_edge)] != data[ST_APPLY_PENDING])
+      for (int poll = 0; poll < 16; poll++) begin
+        int offset;
+        axi_read_at(REG_STATUS, base_edge + 2 + phase + 3 * poll, data, response, accepted);
+        offset = int'(transfer_edge(accepted) - base_edge);
+        if (!seen.exists(offset))
+          seen[offset] = data[ST_APPLY_PENDING];
+        else if (seen[offset] != data[ST_APPLY_PENDING])
           fail("APPLY_PENDING clears at different edges for identical frame starts");
       end
       wait_sent(frame_end[$], 20000, "collision calibration");
@@ -1732,14 +1753,15 @@ module jadraque_hmg_tb;
       command(CMD_APPLY);
       wait_clk(20);
       timed_frame_start(cfg, base_edge);
-      axi_write_at(REG_CTRL, CMD_APPLY, 4'hF, base_edge + clear_offset + shift, response, accepted);
-      expected = (accepted - base_edge) >= clear_offset;
+      axi_write_at(REG_CTRL, CMD_APPLY, 4'hF, base_edge + clear_offset + shift - 1, response,
+                   accepted);
+      expected = (transfer_edge(accepted) - base_edge) >= clear_offset;
       wait_sent(frame_end[$], 20000, "collision trial");
       wait_clk(40);
       read_reg(REG_STATUS, data);
       if (data[ST_APPLY_PENDING] !== expected)
-        fail($sformatf("APPLY accepted %0d edges after the load edge left APPLY_PENDING %b",
-                       accepted - base_edge - clear_offset, data[ST_APPLY_PENDING]));
+        fail($sformatf("APPLY written %0d edges after the load edge left APPLY_PENDING %b",
+                       transfer_edge(accepted) - base_edge - clear_offset, data[ST_APPLY_PENDING]));
     end
     flush_and_check("apply collision");
   endtask
@@ -1922,7 +1944,7 @@ module jadraque_hmg_tb;
     @(posedge s_axi_aclk);
     settle();
     pwr_off_req = 1'b0;
-    axi_write_at(REG_CTRL, CMD_ABORT, 4'hF, aclk_cycle + 5, response, accepted);
+    axi_write_at(REG_CTRL, CMD_ABORT, 4'hF, aclk_cycle + 4, response, accepted);
     wait_ack(1'b0, 200, "power-up");
     power_up_wait("power-up");
     expect_irq(IRQ_CMD_ERROR, 1'b1, "ABORT during the power-up hold");
@@ -2222,13 +2244,21 @@ module jadraque_hmg_tb;
       return;
     end
 
+    // write edge
+    @(posedge s_axi_aclk);
+    if (s_axi_bvalid)
+      fail($sformatf("%s: write response before the write edge", what));
+    if (s_axi_awready || s_axi_wready)
+      fail($sformatf("%s: ready high while the write is applied", what));
+    settle();
+
     // response held back by BREADY
     for (int wait_index = 0; wait_index <= response_delay; wait_index++) begin
       if (wait_index == response_delay)
         s_axi_bready = 1'b1;
       @(posedge s_axi_aclk);
       if (!s_axi_bvalid)
-        fail($sformatf("%s: no write response %0d cycles after acceptance", what,
+        fail($sformatf("%s: no write response %0d cycles after the write edge", what,
                        wait_index + 1));
       else if (s_axi_bresp !== 2'b00)
         fail($sformatf("%s: write answered %b", what, s_axi_bresp));
@@ -2261,6 +2291,10 @@ module jadraque_hmg_tb;
     settle();
     s_axi_awaddr = second_address;
     s_axi_wdata = second_data;
+    @(posedge s_axi_aclk);
+    if (s_axi_awready || s_axi_wready || s_axi_bvalid)
+      fail("back-to-back: ready or response before the first write edge");
+    settle();
 
     // the second write must wait while the first response is not taken
     for (int hold = 0; hold < 4; hold++) begin
@@ -2412,32 +2446,36 @@ module jadraque_hmg_tb;
       fail("irq high after CMD_ERROR cleared");
     write_reg(REG_IRQ_ENABLE, 32'h0);
 
-    // read and write of one address accepted on one edge
-    for (int trial = 0; trial < 2; trial++) begin
+    // read of one address on the edge of a write's handshake and on the edge after it
+    for (int trial = 0; trial < 4; trial++) begin
       logic [11:0] address;
       logic [31:0] old_value;
       logic [31:0] new_value;
+      logic [31:0] expected;
       logic [31:0] seen;
       longint read_accepted;
       longint write_accepted;
       logic [1:0] write_response;
       longint edge_index;
-      address = trial ? REG_FRAME_HEIGHT : REG_MOD_MIN;
-      old_value = trial ? 32'h123 : 32'h5A3C;
-      new_value = trial ? 32'hABC : 32'hC35A;
+      int lag;
+      address = trial[0] ? REG_FRAME_HEIGHT : REG_MOD_MIN;
+      old_value = trial[0] ? 32'h123 : 32'h5A3C;
+      new_value = trial[0] ? 32'hABC : 32'hC35A;
+      lag = trial / 2;
+      expected = lag ? new_value : old_value;
       write_reg(address, old_value);
       @(posedge s_axi_aclk);
       edge_index = aclk_cycle + 3;
       fork
-        axi_read_at(address, edge_index, seen, response, read_accepted);
+        axi_read_at(address, edge_index + lag, seen, response, read_accepted);
         axi_write_at(address, new_value, 4'hF, edge_index, write_response, write_accepted);
       join
-      if (read_accepted != write_accepted)
+      if (read_accepted != write_accepted + lag)
         fail($sformatf("bench: read and write accepted on edges %0d and %0d", read_accepted,
                        write_accepted));
-      if (seen !== old_value)
-        fail($sformatf("read in the cycle of a write of %03h returned %08h, expected %08h",
-                       address, seen, old_value));
+      if (seen !== expected)
+        fail($sformatf("read %0d edges after a write of %03h returned %08h, expected %08h", lag,
+                       address, seen, expected));
       expect_reg(address, 32'hFFFF_FFFF, new_value, "value after the colliding write");
     end
     write_reg(REG_FRAME_HEIGHT, 32'd480);
@@ -2457,7 +2495,8 @@ module jadraque_hmg_tb;
     w1c_collision();
   endtask
 
-  // s_axi_aclk edges from a refused command to the first read that shows CMD_ERROR
+  // s_axi_aclk edge, counted from the base edge, at which a refused command written on edge 2
+  // sets CMD_ERROR
   task automatic refusal_edge(input logic [31:0] bits, output int set_offset);
     int seen [int];
     longint base_edge;
@@ -2466,20 +2505,22 @@ module jadraque_hmg_tb;
     longint accepted;
 
     set_offset = -1;
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       clear_irq();
       @(posedge s_axi_aclk);
       base_edge = aclk_cycle;
       fork
         axi_write_at(REG_CTRL, bits, 4'hF, base_edge + 1, response, accepted);
-        for (int poll = 0; poll < 8; poll++) begin
+        for (int poll = 0; poll < 7; poll++) begin
           logic [1:0] read_response;
           longint read_accepted;
-          axi_read_at(REG_IRQ_STATUS, base_edge + 2 + phase + 2 * poll, data, read_response,
+          int offset;
+          axi_read_at(REG_IRQ_STATUS, base_edge + 2 + phase + 3 * poll, data, read_response,
                       read_accepted);
-          if (!seen.exists(int'(read_accepted - base_edge)))
-            seen[int'(read_accepted - base_edge)] = data[IRQ_CMD_ERROR];
-          else if (seen[int'(read_accepted - base_edge)] != data[IRQ_CMD_ERROR])
+          offset = int'(transfer_edge(read_accepted) - base_edge);
+          if (!seen.exists(offset))
+            seen[offset] = data[IRQ_CMD_ERROR];
+          else if (seen[offset] != data[IRQ_CMD_ERROR])
             fail($sformatf("CMD_ERROR sets at different edges for identical commands %02h", bits));
         end
       join
@@ -2494,34 +2535,78 @@ module jadraque_hmg_tb;
     clear_irq();
   endtask
 
-  // write of 1 to CMD_ERROR in the cycle a refused FLUSH sets it
+  // A refused command sets CMD_ERROR before a second write can follow its CTRL write, so the
+  // collision is made with PWR_REQ instead, raised by the pin one aclk edge after the base edge.
+  task automatic power_request(input longint base_edge);
+    while (aclk_cycle < base_edge + 1)
+      @(posedge s_axi_aclk);
+    settle();
+    pwr_off_req = 1'b1;
+  endtask
+
+  task automatic power_request_end(input string what);
+    wait_ack(1'b1, 2000, what);
+    pwr_off_req = 1'b0;
+    power_up_wait(what);
+  endtask
+
+  // write of 1 to PWR_REQ in the cycle a power-off request sets it
   task automatic w1c_collision();
+    int seen [int];
     int set_offset;
     longint base_edge;
     logic [31:0] data;
     logic [1:0] response;
     longint accepted;
 
-    refusal_edge(CMD_FLUSH, set_offset);
-    if (set_offset < 0)
+    // edge that sets PWR_REQ, polled every third edge from three phases
+    for (int phase = 0; phase < 3; phase++) begin
+      clear_irq();
+      @(posedge s_axi_aclk);
+      base_edge = aclk_cycle + 2;
+      fork
+        power_request(base_edge);
+        for (int poll = 0; poll < 6; poll++) begin
+          int offset;
+          axi_read_at(REG_IRQ_STATUS, base_edge + phase + 3 * poll, data, response, accepted);
+          offset = int'(transfer_edge(accepted) - base_edge);
+          if (!seen.exists(offset))
+            seen[offset] = data[IRQ_PWR_REQ];
+          else if (seen[offset] != data[IRQ_PWR_REQ])
+            fail("PWR_REQ sets at different edges for identical requests");
+        end
+      join
+      power_request_end("PWR_REQ calibration");
+    end
+    set_offset = -1;
+    foreach (seen[offset])
+      if (set_offset < 0 && seen[offset] == 1 && seen.exists(offset - 1) && seen[offset - 1] == 0)
+        set_offset = offset - 1;
+    if (set_offset < 0) begin
+      fail("IRQ_STATUS.PWR_REQ never set by a power-off request");
       return;
-    $display("CMD_ERROR sets %0d edges after the refused FLUSH is accepted", set_offset - 1);
+    end
+    $display("PWR_REQ sets %0d edges after the base edge", set_offset);
 
     for (int shift = -1; shift <= 1; shift++) begin
       logic expected;
-      longint clear_accepted;
       clear_irq();
       @(posedge s_axi_aclk);
-      base_edge = aclk_cycle;
-      axi_write_at(REG_CTRL, CMD_FLUSH, 4'hF, base_edge + 1, response, accepted);
-      axi_write_at(REG_IRQ_STATUS, 32'h10, 4'hF, base_edge + set_offset + shift, response,
-                   clear_accepted);
-      expected = (clear_accepted - base_edge) <= set_offset;
+      base_edge = aclk_cycle + 2;
+      fork
+        power_request(base_edge);
+        axi_write_at(REG_IRQ_STATUS, 32'h20, 4'hF, base_edge + set_offset + shift - 1, response,
+                     accepted);
+      join
+      if (transfer_edge(accepted) != base_edge + set_offset + shift)
+        fail("bench: W1C of PWR_REQ not written on its edge");
+      expected = shift <= 0;
       wait_clk(8);
       read_reg(REG_IRQ_STATUS, data);
-      if (data[IRQ_CMD_ERROR] !== expected)
-        fail($sformatf("W1C accepted %0d edges after CMD_ERROR set left the bit %b",
-                       clear_accepted - base_edge - set_offset, data[IRQ_CMD_ERROR]));
+      if (data[IRQ_PWR_REQ] !== expected)
+        fail($sformatf("W1C written %0d edges after PWR_REQ set left the bit %b",
+                       transfer_edge(accepted) - base_edge - set_offset, data[IRQ_PWR_REQ]));
+      power_request_end("PWR_REQ collision");
     end
     clear_irq();
   endtask
@@ -2536,7 +2621,7 @@ module jadraque_hmg_tb;
   endtask
 
   // rst_n from one sweep point to another, CORE_RESET read on either side of both of its edges,
-  // and a START accepted just before CORE_RESET rises, which reaches the core in reset
+  // and a START written just before CORE_RESET rises, which reaches the core in reset
   task automatic core_reset_sweep(input int point, input logic [STRIPS-1:0] ready,
                                   input logic [STRIPS-1:0] valid, input string what);
     logic [1:0] response;
@@ -2549,9 +2634,9 @@ module jadraque_hmg_tb;
       expect_core_entry(ready, valid, what);
       expect_core_reset_at(core_reset_rise_edge() + point % 2, 1'(point % 2), what);
       begin
-        axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge(), response, accepted);
-        if (accepted != core_reset_rise_edge())
-          fail($sformatf("bench: %s: START not accepted on its edge", what));
+        axi_write_at(REG_CTRL, CMD_START, 4'hF, core_reset_rise_edge() - 1, response, accepted);
+        if (transfer_edge(accepted) != core_reset_rise_edge())
+          fail($sformatf("bench: %s: START not written on its edge", what));
       end
     join
 
@@ -2630,6 +2715,8 @@ module jadraque_hmg_tb;
     settle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+    @(posedge s_axi_aclk);
+    settle();
     if (s_axi_bvalid !== 1'b1)
       fail($sformatf("bench: %s: no write response waiting before the pulse", what));
 
@@ -2702,9 +2789,10 @@ module jadraque_hmg_tb;
 
     fork
       expect_core_entry(4'h0, 4'h0, what);
+      // a read takes three edges, so the exit is read one edge later than the first edge it shows
       begin
         expect_core_reset_at(core_reset_rise_edge() + 1, 1'b1, what);
-        expect_core_reset_at(core_reset_fall_edge() + 1, 1'b0, what);
+        expect_core_reset_at(core_reset_fall_edge() + 2, 1'b0, what);
       end
     join
     power_up_wait(what);
