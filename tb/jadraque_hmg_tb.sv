@@ -2768,6 +2768,56 @@ module jadraque_hmg_tb;
     write_reg(REG_DIS_MAX, 32'h0200);
   endtask
 
+  // s_axi_aresetn falling 0.1 ns before the edge that would complete a write, with the valids
+  // and readies high
+  task automatic register_reset_before_edge(input logic [11:0] address, input logic [31:0] value,
+                                            input logic [31:0] reset_value, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint accepted;
+    longint read_accepted;
+    longint cut_edge;
+    longint release_edge;
+
+    @(posedge s_axi_aclk);
+    cut_edge = aclk_cycle + 2;
+    fork
+      axi_write_at(address, value, 4'hF, cut_edge, response, accepted);
+      begin
+        while (aclk_cycle < cut_edge - 1)
+          @(posedge s_axi_aclk);
+        #(aclk_rise_time + 2.0 * period_ns - 0.1 - $realtime);
+        if ({s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_wready} !== 4'hF)
+          fail($sformatf("bench: %s: valids and readies %b before the fall, expected 1111", what,
+                         {s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_wready}));
+        s_axi_aresetn = 1'b0;
+        repeat (3)
+          @(posedge s_axi_aclk);
+        settle();
+        s_axi_aresetn = 1'b1;
+        release_edge = aclk_cycle;
+
+        axi_read_at(address, release_edge + 2, data, read_response, read_accepted);
+        if (read_accepted != release_edge + 5)
+          fail($sformatf("%s: read after the release accepted at edge %0d, expected %0d", what,
+                         read_accepted, release_edge + 5));
+        if (data !== reset_value || read_response !== 2'b00)
+          fail($sformatf("%s: register %03h reads %08h (%b), expected the reset value %08h", what,
+                         address, data, read_response, reset_value));
+      end
+      begin
+        while (aclk_cycle < cut_edge + 10) begin
+          @(posedge s_axi_aclk);
+          if (s_axi_bvalid)
+            fail($sformatf("%s: write response on edge %0d for the cut write", what, aclk_cycle));
+        end
+      end
+    join
+    if (response !== NO_RESPONSE)
+      fail($sformatf("%s: cut write answered %b", what, response));
+  endtask
+
   // rst_n low across exactly one clk edge in BIST, on an aclk edge or between two
   task automatic core_reset_one_edge(input bit on_aclk_edge, input string what);
     clear_irq();
@@ -2921,6 +2971,11 @@ module jadraque_hmg_tb;
     expect_reg(REG_BIST_RESULT, 32'hFFFF_FFFF, BIST_ALL_PASS, "BIST across register resets");
     expect_irq(IRQ_BIST_DONE, 1'b1, "BIST across register resets");
     register_reset_one_edge("s_axi_aresetn across one aclk edge");
+    register_reset_before_edge(REG_DIS_MAX, 32'h0000_0ACE, 32'h0200,
+                               "s_axi_aresetn 0.1 ns before the edge of a DIS_MAX write");
+    register_reset_before_edge(REG_CTRL, CMD_APPLY, 32'h0,
+                               "s_axi_aresetn 0.1 ns before the edge of a CTRL write");
+    expect_reg(REG_STATUS, 32'h10, 32'h0, "APPLY cut by s_axi_aresetn");
 
     // register reset at a frame start with APPLY pending: the next frame is made with the
     // applied configuration or with the shadow as it was, never with a mixture
