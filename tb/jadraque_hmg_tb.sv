@@ -1092,10 +1092,29 @@ module jadraque_hmg_tb;
     discard_stream();
   endtask
 
+  // START with every tap ready from the fifth clk edge after the edge that writes CTRL
+  task automatic start_timed();
+    logic [1:0] response;
+    longint accepted;
+    longint ready_edge;
+    axi_write_at(REG_CTRL, CMD_START, 4'hF, 0, response, accepted);
+    if (response !== 2'b00)
+      fail($sformatf("START answered %b", response));
+    ready_edge = 2 * transfer_edge(accepted) - 1 + 5;
+    while (clk_cycle < ready_edge) begin
+      @(posedge clk);
+      if (tap_ready !== '0)
+        fail($sformatf("taps ready %b before the fifth clk edge after START was written", tap_ready));
+    end
+    @(posedge clk);
+    if (tap_ready !== '1)
+      fail($sformatf("taps ready %b after the fifth clk edge after START was written", tap_ready));
+  endtask
+
   task automatic start_stream(input config_t cfg);
     write_config(cfg);
     command(CMD_APPLY);
-    command(CMD_START);
+    start_timed();
     wait_status(STREAM_MASK, STREAM_RUN, 200, "stream start");
   endtask
 
