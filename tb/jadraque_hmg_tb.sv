@@ -1785,13 +1785,37 @@ module jadraque_hmg_tb;
     flush_and_check("apply collision");
   endtask
 
+  // ABORT with every tapK_ready high up to and low from the fourth clk edge after the edge
+  // that writes CTRL
+  task automatic abort_timed(input string what);
+    logic [1:0] response;
+    longint accepted;
+    longint fall_edge;
+    axi_write_at(REG_CTRL, CMD_ABORT, 4'hF, 0, response, accepted);
+    fall_edge = 2 * transfer_edge(accepted) - 1 + 4;
+    while (clk_cycle < fall_edge) begin
+      @(posedge clk);
+      if (tap_ready !== '1)
+        fail($sformatf("%s: taps ready %b before the fourth clk edge after ABORT was written", what,
+                       tap_ready));
+    end
+    @(posedge clk);
+    if (tap_ready !== '0)
+      fail($sformatf("%s: taps ready %b after the fourth clk edge after ABORT was written", what,
+                     tap_ready));
+  endtask
+
   // ABORT in mid-row with every lane taking, then a stream that must come out exact
   task automatic abort_mid_row(input config_t cfg, input int row, input string what);
     begin_stream();
     add_frame(cfg, STYLE_SMOOTH);
     start_stream(cfg);
     wait_sent(row * COLUMNS + 100 + $urandom_range(300), 20000, what);
-    command_checked(CMD_ABORT, 1'b0, what);
+    clear_irq();
+    abort_timed(what);
+    wait_clk(20);
+    expect_irq(IRQ_CMD_ERROR, 1'b0, what);
+    clear_irq();
     wait_status(STREAM_MASK, STREAM_STOPPED, 2000, what);
     discard_stream();
     power_up_wait(what);
