@@ -678,8 +678,10 @@ Until the register reset acts, the core reads the configuration,
 and a frame start in that time loads the configuration into the shadow.
 A write whose last handshake was at edge k - 1 is applied at edge k, and
 so is seen there. Because the ready outputs clear at once, a fall just
-before edge k decides only the register that takes that edge's handshake,
-so a write or read that it cuts is taken whole or lost whole. A write
+before edge k decides only the registers that take that edge's
+handshakes, one for each channel. A half of a write that is taken without
+the other is held until the register reset clears it, so a write or read
+that the fall cuts is taken whole or lost whole. A write
 taken at edge k is applied at edge k + 1, before the register reset acts.
 
 After ``rst_n`` the taps stay not ready until software issues ``START``,
