@@ -205,6 +205,14 @@ runs record *Release 1.0* holds the verdicts and figures.
 - A command written in the two `s_axi_aclk` cycles before
   `STATUS.CORE_RESET` rises can reach the core in reset and be lost
   without `CMD_ERROR` (design review C3).
+- Four of the top's sampled mutants survive the bench, and no test was
+  written for them: `hmg_flag_delay` without its reset in strip 3's
+  centre delay, a clock gate's test enable held at 0 in strip 2, a row
+  store capture gate's enable held at 1 in strip 2, and the memory test's
+  background register without its reset in strip 0. By reading, the last
+  is loaded with 0 in every idle cycle, so it differs only in the first
+  cycle after reset, and the capture gate held open reloads the same
+  macro output; the other two were not analysed.
 - The sign-off's crossing check takes `s_axi_aresetn` as synchronous,
   since its input delay times it, so the register reset's synchroniser is
   not verified by it. Whether the sign-off's timer traces the core
