@@ -332,6 +332,26 @@ deck on the GDS.
      - 0
      - 0
      - 559,046
+   * - 31
+     - a96ae5c
+     - jadraque_hmg
+     - top from synthesis on the changed register file, partition reused from run 30; global route WNS -0.082 ns, TNS -1.195 ns, hold +0.059 ns; routed clean in 3,996 s; ECO first round +0.043 / +0.038 ns, second round's detailed route not converged when this table was written
+     - -0.082
+     - -1.195
+     - +0.059
+     - 0
+     - 
+     - 
+   * - 32
+     - 2c817f7
+     - both levels
+     - ``make signoff`` from a clean clone: partition GDS and the top's routed database identical to run 31's; stopped in the top's ECO to free the machine
+     - -0.082
+     - -1.195
+     - +0.059
+     - 0
+     - 
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -342,7 +362,8 @@ the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
 and 24) and *Release 1.1* (runs 25 to 29) and *Reset crossings and corner
-parasitics* (run 30), with *Configuration net detours*
+parasitics* (run 30) and *Writes cut by the register reset* (runs 31
+and 32), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

@@ -10,17 +10,22 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** Not signed off. Run 30 is `make signoff` on 471cf85 with the
-locked limits beside the tree. It gave SIGNOFF PASS at the partition
-(`hmg_strip`) and at the top (`jadraque_hmg`), and every project check
-passed except flat timing, which now reads each corner's extraction and
-misses setup by 0.158 ns at the slow corner (`signoff/pending`). Release
-1.1 (tag `release-1.1`, run 29) was signed off with flat timing, the flat
-clock check and the partition's timing views on the nominal extraction,
-and before the reset crossings between the register file and the core
-were mended. Release 1.0 (119f864, run 24) was not signed off. The runs
-records *Reset crossings and corner parasitics* (run 30), *Release 1.1*
-(runs 25 to 29) and *Release 1.0* (runs 23 and 24) give the figures.
+**Status.** Not signed off. The register file was changed after run 30
+so that a fall of `s_axi_aresetn` cannot split a register that the core
+reads (record *Writes cut by the register reset*). The partition is
+unchanged, and its layout repeats run 30's (the same GDS MD5). The top's
+layout pass on the changed RTL (run 31) had not ended its ECO when this
+commit was made, so the top has not been signed off on the current RTL,
+and the figures below are still run 30's, on 471cf85. Run 30 gave SIGNOFF
+PASS at both levels, and every project check passed except flat timing,
+which misses setup by 0.158 ns at the slow corner (`signoff/pending`).
+Release 1.1 (tag `release-1.1`, run 29) was signed off with flat timing,
+the flat clock check and the partition's timing views on the nominal
+extraction, and before the reset crossings between the register file and
+the core were mended. Release 1.0 (119f864, run 24) was not signed off.
+The runs records *Reset crossings and corner parasitics* (run 30),
+*Release 1.1* (runs 25 to 29) and *Release 1.0* (runs 23 and 24) give the
+figures.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
