@@ -1,7 +1,7 @@
 name,figure,value
 hmg_strip,bench_mpix_per_s,560.07
-hmg_strip,bench_workload_from_ns,5817.2
-hmg_strip,bench_workload_to_ns,88493
+hmg_strip,bench_workload_from_ns,6045.7
+hmg_strip,bench_workload_to_ns,88721.5
 hmg_strip,cell_area_um2,424444
 hmg_strip,core_area_um2,1.26595e+06
 hmg_strip,die_area_um2,1.29431e+06
@@ -9,7 +9,7 @@ hmg_strip,excepted_endpoints,0
 hmg_strip,exceptions,10
 hmg_strip,hold_slack_ns,0.051599
 hmg_strip,period_ns,7.142
-hmg_strip,power_mw,78.5436
+hmg_strip,power_mw,78.5358
 hmg_strip,setup_slack_ns,0.36407
 hmg_strip,synth_cells,16312
 hmg_strip,timed_endpoints,20635
