@@ -99,5 +99,40 @@ The top's ECO::
 
 The first round's reroute and its antenna rounds took 80 minutes. The
 second round's detailed route started from 15,857 violations (1,608 in
-run 30's second round) and still held 2,801 after five iterations, at 12
-to 15 minutes each.
+run 30's second round) and held 2,190 after nine iterations, at 12 to 25
+minutes each, so it was not converging.
+
+The second round was repeated in a scratch session from the first
+round's database, with the same steps and the router stopped after two
+iterations. It reproduced the round's figures, and 3,205 of the 4,475
+violations left after the second iteration, all shorts, lie in one
+400 um by 200 um window at the north edge (x 2,000 to 2,400 um), inside
+tap FIFO 1's band. The nets there are tap FIFO 1's ring data and clocks
+and strip 1's data. Of the 25 cells that the round added or resized,
+three flops of ``u_tap_fifo1.strip_data`` and ``u_tap_fifo0.strip_data``
+found no gap with their neighbours locked::
+
+    [INFO DPL-0035]  u_tap_fifo1.strip_data\[19\]_reg
+    [INFO DPL-0035]  u_tap_fifo1.strip_data\[17\]_reg
+    [INFO DPL-0035]  u_tap_fifo0.strip_data\[15\]_reg
+    [ERROR DPL-0036] Detailed placement failed.
+    eco: 1880 unchanged cells near a changed cell freed for legalising
+
+Legalising then moved 107 unchanged cells in the densest band of the top,
+and their nets were rerouted through it. The fallback came in with run
+30, whose second round freed 756 cells and rerouted in four iterations. A fix that keeps the unchanged cells in place when a resized
+cell finds no gap (for example, its former master back, as
+``eco_max_move`` already does for long moves) was not tried in this
+change.
+
+Not done
+--------
+
+The top's ECO had not ended when these runs were written up, so the top
+has neither a final layout nor a sign-off on the changed RTL, and flat
+timing, the flat clock check, the netlist simulations on the routed
+netlists, the strict antenna deck, ``make ir-total`` and ``make
+spef-compare`` did not run on it. The partition's sign-off ran with
+``--record`` on dc03255, on the partition's final databases from run 31's
+build folder, and gave SIGNOFF PASS (setup +0.364 ns, hold +0.052 ns,
+78.54 mW).

@@ -13,10 +13,12 @@ SRAMs.
 **Status.** Not signed off. The register file was changed after run 30
 so that a fall of `s_axi_aresetn` cannot split a register that the core
 reads (record *Writes cut by the register reset*). The partition is
-unchanged, and its layout repeats run 30's (the same GDS MD5). The top's
-layout pass on the changed RTL (run 31) had not ended its ECO when this
-commit was made, so the top has not been signed off on the current RTL,
-and the figures below are still run 30's, on 471cf85. Run 30 gave SIGNOFF
+unchanged, its layout repeats run 30's (the same GDS MD5), and its
+sign-off on the current tree gave SIGNOFF PASS. The top's layout pass on
+the changed RTL (run 31) did not end, since its ECO's second round did
+not converge (open items). The top has therefore not been signed off on
+the current RTL, and the figures below are still run 30's, on 471cf85.
+Run 30 gave SIGNOFF
 PASS at both levels, and every project check passed except flat timing,
 which misses setup by 0.158 ns at the slow corner (`signoff/pending`).
 Release 1.1 (tag `release-1.1`, run 29) was signed off with flat timing,
@@ -193,6 +195,13 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
+- The top has not been laid out to the end on the current register file
+  (run 31). Its ECO's second round resized three flops in tap FIFOs 0
+  and 1 that found no gap with their neighbours locked, legalising then
+  freed 1,880 unchanged cells around them and moved 107, and the reroute
+  through that band had not converged after nine iterations (record
+  *Writes cut by the register reset*). The top's sign-off, flat timing
+  and the other final checks did not run on the current RTL.
 - Flat timing misses setup by 0.158 ns (TNS -0.246 ns) at the slow corner
   in func, off and bist, now that it reads each corner's extraction (run
   30, `signoff/pending`). The worst path is `tap1_valid` into
