@@ -379,3 +379,13 @@ cases simulated on the RTL. The findings:
      - Added to the stitch's list with the other reset synchronisers'
        first two registers.
      - sign-off crossings on the final layout
+   * - C6
+     - The fix of C4 was read apart from its design, with a scoreboard of
+       random AXI4-Lite traffic simulated on the register file. The RTL
+       held, but the interface (Resets) still said that the core reads
+       the old configuration until the register reset acts, while a
+       write whose last handshake came before the fall is applied at the
+       next edge.
+     - low
+     - The paragraph restated.
+     - reading
