@@ -118,12 +118,12 @@ found no gap with their neighbours locked::
     [ERROR DPL-0036] Detailed placement failed.
     eco: 1880 unchanged cells near a changed cell freed for legalising
 
-Legalising then moved 107 unchanged cells in the densest band of the top,
-and their nets were rerouted through it. The fallback came in with run
-30, whose second round freed 756 cells and rerouted in four iterations. A fix that keeps the unchanged cells in place when a resized
-cell finds no gap (for example, its former master back, as
-``eco_max_move`` already does for long moves) was not tried in this
-change.
+Legalising then moved 107 of the freed cells, and their nets were
+rerouted with the rest. The fallback came in with run 30, whose second
+round freed 756 cells and rerouted in four iterations. A scratch trial
+that gave the round's resized cells their former masters and places back
+when legalising failed left three overlaps, since the failed attempt had
+already moved neighbours, and was stopped. The flow has no such fix yet.
 
 Not done
 --------
