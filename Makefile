@@ -22,7 +22,7 @@ include scripts/ir_total.mk
 include scripts/clamps.mk
 include scripts/handoff.mk
 
-.PHONY: signoff spef-compare spef-compare-refuses antenna-strict antenna-strict-refuses diode-join eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
+.PHONY: signoff spef-compare spef-compare-refuses antenna-strict antenna-strict-refuses diode-check diode-check-refuses diode-join eco-wire-diff ir-maps cts grt route finish gds views clock-check clock-check-refuses all flow ci ci-signoff ci-flow ci-early early checks check-refuses flow-refuses poly-trial pictures detour-study clean-flow $(LEVELS) FORCE
 all: flow checks
 
 # rtl file lists
@@ -46,9 +46,9 @@ KEY_$(1)_gplace := $$(call hash,$$(KEY_$(1)_pdn),flow/gplace.tcl flow/stitch.tcl
 KEY_$(1)_place := $$(call hash,$$(KEY_$(1)_gplace),flow/place.tcl $$(wildcard flow/scan_tree_$(1).tcl))
 KEY_$(1)_cts := $$(call hash,$$(KEY_$(1)_place) $$(foreach block,$(2),$$(KEY_$$(block)_handoff)),flow/cts.tcl flow/cts_$(1).tcl $$(CTS_FILES_$(1)))
 KEY_$(1)_views := $$(call hash,$$(KEY_$(1)_place),flow/views.tcl)
-KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/route_$(1).tcl)
+KEY_$(1)_grt := $$(call hash,$$(KEY_$(1)_cts),flow/grt.tcl flow/diodes.tcl flow/route_$(1).tcl)
 KEY_$(1)_route := $$(call hash,$$(KEY_$(1)_grt),flow/route.tcl flow/route_$(1).tcl)
-KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/extract.tcl)
+KEY_$(1)_eco := $$(call hash,$$(KEY_$(1)_route),flow/eco.tcl flow/eco_procs.tcl flow/eco_round.tcl flow/extract.tcl flow/diodes.tcl)
 KEY_$(1)_finish := $$(call hash,$$(KEY_$(1)_eco),flow/finish.tcl)
 KEY_$(1)_gds := $$(call hash,$$(KEY_$(1)_finish),flow/stream.py)
 KEY_$(1)_handoff := $$(call hash,$$(KEY_$(1)_finish),flow/views.tcl constraints/$(1)/*.sdc)
@@ -185,7 +185,7 @@ signoff: gds views
 	@mkdir -p $(BUILD)/antenna_strict $(BUILD)/own_checks
 	status=0; \
 	$(MAKE) --no-print-directory antenna-strict > $(BUILD)/antenna_strict/make.log 2>&1 & strict=$$!; \
-	( checks=0; for target in checks clock-check flat-timing sims-final clamp-check antenna-strict-refuses; do \
+	( checks=0; for target in checks clock-check flat-timing sims-final clamp-check antenna-strict-refuses diode-check diode-check-refuses; do \
 	    $(MAKE) --no-print-directory $$target || checks=1; \
 	  done; exit $$checks ) > $(BUILD)/own_checks/make.log 2>&1 & own=$$!; \
 	signoff run signoff/hmg_strip.toml --record || status=1; \
@@ -249,6 +249,20 @@ antenna-strict-refuses:
 	$(call antenna_report,210,$(ANTENNA_REFUSES)/under.lyrdb)
 	python3 scripts/antenna_strict.py $(ANTENNA_REFUSES)/under.lyrdb $(ANTENNA_REFUSES)/under.txt
 	grep -q "total 1 markers, 0 over 220" $(ANTENNA_REFUSES)/under.txt
+
+# every gate and block pin that needs a diode has one on its net, at both levels; a copy of the partition
+# with the diodes of one input port's net taken off must fail
+DIODE_CHECK := $(BUILD)/diode_check
+diode-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	@mkdir -p $(DIODE_CHECK)
+	$(foreach level,$(LEVELS),env LEVEL=$(level) BUILD=$(BUILD)/$(level) REPORT=$(DIODE_CHECK)/$(level).rpt \
+	  $(OPENROAD) scripts/diode_check.tcl | tee $(DIODE_CHECK)/$(level).log$(newline))
+diode-check-refuses: $(BUILD)/hmg_strip/6_final.odb
+	@mkdir -p $(DIODE_CHECK)
+	if env LEVEL=hmg_strip BUILD=$(BUILD)/hmg_strip REPORT=$(DIODE_CHECK)/damaged.rpt DAMAGE=1 \
+	  $(OPENROAD) scripts/diode_check.tcl > $(DIODE_CHECK)/damaged.log 2>&1; then \
+	  echo "the diode check passed a port net without its diode"; exit 1; fi
+	grep "FLOW FAIL: diodes: [0-9]* needs without a diode on their net" $(DIODE_CHECK)/damaged.log
 
 # the lowest metal on which each partition input's diode joins its gate, from the routed DEF
 diode-join: $(BUILD)/hmg_strip/6_final.odb

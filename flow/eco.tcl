@@ -63,9 +63,11 @@ free_scan
 repair_timing -hold -hold_margin $eco_hold_margin
 
 if {$incremental} {
+  place_missing_diodes 1
   legalise_changed [expr {[info exists eco_max_move] ? $eco_max_move : ""}]
   reroute_touched 1
 } else {
+  place_missing_diodes 0
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

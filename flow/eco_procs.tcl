@@ -1,5 +1,6 @@
 # Procedures of the post-route stage (flow/eco.tcl). The incremental ECO's later rounds use them as its
 # first round does, and a round can be run on its own from a saved 9_eco database.
+source flow/diodes.tcl
 
 # A level may extract as the sign-off does: with the kit's cut resistances and each corner's capacitance
 # scale (eco_cut_ohms, eco_corner_cap), so that repair sees the delays that sign-off will read.
@@ -367,6 +368,7 @@ proc eco_round {round} {
     free_scan
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+  place_missing_diodes 1
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

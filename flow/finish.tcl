@@ -5,6 +5,10 @@ source flow/route_$design.tcl
 set ::clock_tree_built 1
 final_block_views
 load_stage 9_eco
+source flow/diodes.tcl
+
+# every gate and block pin that needs a diode has one on its net, and how far it stands
+report_diodes $reports/diodes.rpt
 
 # hand-off files before extraction, which drops the router's patches
 save_stage 6_final

@@ -19,8 +19,6 @@ set eco_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 
 set eco_corner_cap {slow 1.12 fast 0.88}
 # from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
 set max_wire_length 500
-# a diode at every input, since the top's diodes reach the gates inside only on the upper metals
-set port_diodes 1
 # Routing derates Metal3 and Metal5 less than placement did. With the input diodes, which legalisation then
 # put about 58 um from their gates in the full rows under the north pins, the ECO's global route stopped
 # with 24 gcells there one to four tracks over on the horizontal layers (GRT-0116).

@@ -1,0 +1,207 @@
+# Antenna diodes that the levels' own antenna repair does not put in. The kit's stricter reading of its antenna
+# rules counts a diode, or a driver, only from the metal that joins it, and sees the metal and the gates
+# inside the partitions and the SRAMs, which the flow's check_antennas does not. So a diode goes beside:
+# - each gate on one of the level's input ports (the level is a hardened block to the one above it);
+# - each input pin of a partition, on the level above it;
+# - each gate that a partition output drives;
+# - each input pin of an SRAM whose net a cell drives (not a tie cell), since the SRAM's own wire takes up
+#   to 41% of the limit.
+# Repair after the global route adds gates on these nets (hold buffers ahead of a port's input buffer, for
+# one), so every stage that adds or moves cells puts in the diodes that are missing.
+
+# a gate's diode counts as beside it when it stands in the same row within this gap (um), and a pin's when it
+# stands within this reach (um) of the pin (the partition keeps a halo of 10 um around each SRAM)
+set diode_gate_gap 2.0
+set diode_pin_reach 25.0
+
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::antenna_diode}]
+}
+
+# a net driven by a tie cell needs no diode
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# a cell input that is no diode and no block pin
+proc plain_gate {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[$iterm isInputSignal] && ![is_diode $inst] && ![[$inst getMaster] isBlock]}]
+}
+
+# Every place that needs a diode, as {kind iterm net}: kind "gate" wants a diode beside the cell, kind "pin"
+# one near the block pin.
+proc diode_needs {} {
+  global blocks
+  set block [ord::get_db_block]
+  set needs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach load [$net getITerms] {
+      if {[plain_gate $load]} { lappend needs [list gate $load $net] }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set partition [expr {[$master getName] in $blocks}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        if {![tied_net $net]} { lappend needs [list pin $iterm $net] }
+      } elseif {$partition && [$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[plain_gate $load]} { lappend needs [list gate $load $net] }
+        }
+      }
+    }
+  }
+  return $needs
+}
+
+# the distance (um) from a need to the nearest diode on its net, or -1 when the net has none
+proc diode_distance {kind iterm net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set best -1
+  if {$kind eq "gate"} {
+    set box [[$iterm getInst] getBBox]
+  } else {
+    lassign [$iterm getAvgXY] found px py
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {![is_diode $inst]} continue
+    set dbox [$inst getBBox]
+    if {$kind eq "gate"} {
+      set dx [expr {max(0, [$dbox xMin] - [$box xMax], [$box xMin] - [$dbox xMax])}]
+      set dy [expr {abs([$dbox yMin] - [$box yMin])}]
+      set distance [expr {double($dx + $dy) / $units}]
+    } else {
+      set cx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+      set cy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+      set distance [expr {double(abs($cx - $px) + abs($cy - $py)) / $units}]
+    }
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+proc diode_met {kind distance} {
+  if {$distance < 0} { return 0 }
+  return [expr {$distance <= ($kind eq "gate" ? $::diode_gate_gap : $::diode_pin_reach)}]
+}
+
+# A new diode on the net, at x y (database units), with a name that no cell has yet.
+proc add_diode {prefix net x y} {
+  global antenna_diode
+  set block [ord::get_db_block]
+  set index [expr {[info exists ::diode_index($prefix)] ? $::diode_index($prefix) : 0}]
+  while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+  set ::diode_index($prefix) [expr {$index + 1}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] ${prefix}_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # a partition output's net is kept from repair, and a diode is the one cell that may join it
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  return $inst
+}
+
+proc diode_prefix {kind iterm} {
+  if {$kind eq "gate"} { return gate_diode }
+  if {[[[$iterm getInst] getMaster] getName] in $::blocks} { return block_diode }
+  return sram_diode
+}
+
+# Puts a diode where one is missing. In an incremental ECO (legalise_changed, with the cells before the
+# round in eco_placed) the new diodes stand where they are put, and the caller's legalising of new cells
+# places them. Otherwise each gate first gets room on its right
+# (placement padding), which moves it where there is room, and its diode goes in that room, to be joined on
+# the lowest metals: legalised where they are put, diodes land far from gates in full rows, such as those
+# under the partition's north pins, and the router then joins them on the upper metals.
+proc place_missing_diodes {incremental} {
+  set missing {}
+  foreach need [diode_needs] {
+    lassign $need kind iterm net
+    set distance [diode_distance $kind $iterm $net]
+    if {[diode_met $kind $distance]} continue
+    # An incremental ECO serves only a net without a diode and a gate that it added, so that a diode that
+    # legalising put far does not bring another in every round.
+    if {$incremental && $distance >= 0 && ($kind ne "gate" || [dict exists $::eco_placed [[$iterm getInst] getName]])} continue
+    lappend missing $need
+  }
+  set gates {}
+  foreach need $missing {
+    lassign $need kind iterm
+    if {$kind eq "gate"} { dict set gates [[$iterm getInst] getName] 1 }
+  }
+  if {!$incremental && [dict size $gates]} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set width [[[ord::get_db] findMaster $::antenna_diode] getWidth]
+    set sites [expr {int(ceil(double($width) / [$site getWidth]))}]
+    set cells [get_cells [dict keys $gates]]
+    set_placement_padding -instances $cells -right $sites
+    detailed_placement
+    set_placement_padding -instances $cells -right 0
+  }
+  set added [dict create gate 0 pin 0]
+  foreach need $missing {
+    lassign $need kind iterm net
+    if {$kind eq "gate"} {
+      set box [[$iterm getInst] getBBox]
+      add_diode [diode_prefix $kind $iterm] $net [$box xMax] [$box yMin]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      add_diode [diode_prefix $kind $iterm] $net $x $y
+    }
+    dict incr added $kind
+  }
+  if {!$incremental && [llength $missing]} { detailed_placement }
+  puts "diodes: [dict get $added gate] added beside gates, [dict get $added pin] beside block pins"
+  return [llength $missing]
+}
+
+# Counts the needs by kind: met, far (a diode on the net, further away), and without any diode on the net,
+# which fails the stage. Writes each need that is not met to the report.
+proc report_diodes {report} {
+  set counts [dict create]
+  set lines {}
+  foreach need [diode_needs] {
+    lassign $need kind iterm net
+    set distance [diode_distance $kind $iterm $net]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$distance < 0} {
+      dict incr counts $kind,none
+      lappend lines "$kind $name net [$net getName]: no diode on the net"
+    } elseif {[diode_met $kind $distance]} {
+      dict incr counts $kind,met
+    } else {
+      dict incr counts $kind,far
+      lappend lines [format "%s %s net %s: nearest diode %.2f um" $kind $name [$net getName] $distance]
+    }
+  }
+  set summary {}
+  foreach kind {gate pin} {
+    set row {}
+    foreach state {met far none} {
+      lappend row "$state [expr {[dict exists $counts $kind,$state] ? [dict get $counts $kind,$state] : 0}]"
+    }
+    lappend summary "$kind: [join $row {, }]"
+  }
+  set file [open $report w]
+  puts $file [join $summary \n]
+  if {[llength $lines]} { puts $file [join $lines \n] }
+  close $file
+  puts "diodes: [join $summary {; }]"
+  set bare 0
+  foreach kind {gate pin} { if {[dict exists $counts $kind,none]} { incr bare [dict get $counts $kind,none] } }
+  if {$bare} { fail "diodes: $bare needs without a diode on their net, see $report" }
+}
