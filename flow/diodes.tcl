@@ -133,9 +133,11 @@ proc place_missing_diodes {incremental} {
     lassign $need kind iterm net
     set distance [diode_distance $kind $iterm $net]
     if {[diode_met $kind $distance]} continue
-    # An incremental ECO serves only a net without a diode and a gate that it added, so that a diode that
-    # legalising put far does not bring another in every round.
-    if {$incremental && $distance >= 0 && ($kind ne "gate" || [dict exists $::eco_placed [[$iterm getInst] getName]])} continue
+    # A block pin is served only when its net has no diode: the rows before the SRAMs' pins are full, so
+    # that a second diode lands as far from the pin as the first and only lengthens the net. An incremental
+    # ECO serves a gate only when it added the gate, so that a diode that legalising put far does not bring
+    # another in every round.
+    if {$distance >= 0 && ($kind eq "pin" || ($incremental && [dict exists $::eco_placed [[$iterm getInst] getName]]))} continue
     lappend missing $need
   }
   set gates {}

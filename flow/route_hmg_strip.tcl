@@ -14,7 +14,10 @@ set eco_slew_sizing 0.85
 # A second round repairs what the redraw left, on an extraction like the sign-off's (the kit's cut
 # resistances and each corner's capacitance scale). With the port diodes, the redraw took an SRAM's BIST
 # address to 0.6165 ns at the sign-off against its 0.5952 ns, on a 550 um net from a 2x buffer.
-set eco_rounds 2
+# A third round, run only when the second changed cells, repairs what the second's reroute left.
+set eco_rounds 3
+# a later round buffers the net of a driver of the largest size whose edge is slow (size_slow_drivers)
+set eco_slew_buffer sg13g2_buf_8
 set eco_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set eco_corner_cap {slow 1.12 fast 0.88}
 # from the 1 ns edge with a 1x buffer as its driver (Specification, Wire length)
