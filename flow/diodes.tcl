@@ -123,21 +123,44 @@ proc diode_prefix {kind iterm} {
 
 # Puts a diode where one is missing. In an incremental ECO (legalise_changed, with the cells before the
 # round in eco_placed) the new diodes stand where they are put, and the caller's legalising of new cells
-# places them. Otherwise each gate first gets room on its right
-# (placement padding), which moves it where there is room, and its diode goes in that room, to be joined on
-# the lowest metals: legalised where they are put, diodes land far from gates in full rows, such as those
-# under the partition's north pins, and the router then joins them on the upper metals.
+# places them. Otherwise each gate first gets room on its right (placement padding), which moves it where
+# there is room, and its diode goes in that room, to be joined on the lowest metals: legalised where they
+# are put, diodes land far from gates in full rows, such as those under the partition's north pins, and the
+# router then joins them on the upper metals.
 proc place_missing_diodes {incremental} {
+  if {$incremental} { return [serve_diodes 1] }
+  # Legalising the room for one diode can push a full row along and part another gate from its diode, so the
+  # full mode repeats until a pass finds nothing missing.
+  set total 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set served [serve_diodes 0]
+    incr total $served
+    if {!$served} break
+  }
+  if {$served} { puts "diodes: $served still missing after four passes" }
+  return $total
+}
+
+proc serve_diodes {incremental} {
   set missing {}
   foreach need [diode_needs] {
     lassign $need kind iterm net
     set distance [diode_distance $kind $iterm $net]
-    if {[diode_met $kind $distance]} continue
     # A block pin is served only when its net has no diode: the rows before the SRAMs' pins are full, so
     # that a second diode lands as far from the pin as the first and only lengthens the net. An incremental
-    # ECO serves a gate only when it added the gate, so that a diode that legalising put far does not bring
-    # another in every round.
-    if {$distance >= 0 && ($kind eq "pin" || ($incremental && [dict exists $::eco_placed [[$iterm getInst] getName]]))} continue
+    # ECO serves a gate only when it added or resized the gate, so that a diode that legalising put far does
+    # not bring another in every round; a resized gate is served even with its diode beside it, since
+    # legalising may move it away from its diode, which stays locked.
+    if {$incremental && $kind eq "gate"} {
+      set name [[$iterm getInst] getName]
+      set unchanged [expr {[dict exists $::eco_placed $name] &&
+        [lindex [dict get $::eco_placed $name] 0] eq [[[$iterm getInst] getMaster] getName]}]
+      if {$unchanged && $distance >= 0} continue
+      lappend missing $need
+      continue
+    }
+    if {[diode_met $kind $distance]} continue
+    if {$distance >= 0 && $kind eq "pin"} continue
     lappend missing $need
   }
   set gates {}

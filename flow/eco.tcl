@@ -67,8 +67,8 @@ if {$incremental} {
   legalise_changed [expr {[info exists eco_max_move] ? $eco_max_move : ""}]
   reroute_touched 1
 } else {
-  place_missing_diodes 0
   detailed_placement
+  place_missing_diodes 0
   check_placement -verbose
   global_route -end_incremental
 }
