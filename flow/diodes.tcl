@@ -92,6 +92,82 @@ proc diode_distance {kind iterm net} {
   return $best
 }
 
+# the diode beside a gate (diode_gate_gap), or "" when none stands there
+proc beside_diode {iterm net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {![is_diode $inst]} continue
+    set dbox [$inst getBBox]
+    if {[$dbox yMin] != [$box yMin]} continue
+    set dx [expr {max(0, [$dbox xMin] - [$box xMax], [$box xMin] - [$dbox xMax])}]
+    if {$dx <= $::diode_gate_gap * $units} { return $inst }
+  }
+  return ""
+}
+
+# Each gate with its diode beside it, and that diode, are locked around a legalising that should not part
+# them. A pair with a cell that overlaps another locked cell (a resized gate, say) stays free. Returns the
+# locked cells, for unlock_cells.
+proc lock_diode_pairs {{except {}}} {
+  set pairs [dict create]
+  foreach need [diode_needs] {
+    lassign $need kind iterm net
+    if {$kind ne "gate"} continue
+    set gate [$iterm getInst]
+    if {[dict exists $except [$gate getName]] || [$gate getPlacementStatus] ne "PLACED"} continue
+    set diode [beside_diode $iterm $net]
+    if {$diode eq "" || [$diode getPlacementStatus] ne "PLACED"} continue
+    dict set pairs [$gate getName] [list $gate $diode]
+  }
+  set cells [dict create]
+  dict for {name pair} $pairs {
+    foreach inst $pair { dict lappend cells [$inst getName] $name }
+  }
+  set boxes {}
+  dict for {cell names} $cells {
+    set box [[[ord::get_db_block] findInst $cell] getBBox]
+    lappend boxes [list [$box yMin] [$box xMin] [$box xMax] $names]
+  }
+  set parted [dict create]
+  set last {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
+    lassign $entry y x0 x1 names
+    if {[llength $last] && [lindex $last 0] == $y && $x0 < [lindex $last 2]} {
+      foreach name [concat $names [lindex $last 3]] { dict set parted $name 1 }
+    }
+    if {![llength $last] || [lindex $last 0] != $y || $x1 > [lindex $last 2]} { set last $entry }
+  }
+  set locked {}
+  dict for {name pair} $pairs {
+    if {[dict exists $parted $name]} continue
+    foreach inst $pair {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells { $inst setPlacementStatus PLACED }
+}
+
+# detailed placement with the gates and their diodes beside them locked; if it fails so, it runs again with
+# every cell free
+proc legalise_keeping_diodes {{except {}}} {
+  set locked [lock_diode_pairs $except]
+  set failed [catch detailed_placement]
+  unlock_cells $locked
+  if {$failed} {
+    puts "diodes: legalising with [llength $locked] cells of gate and diode pairs locked failed, again with all free"
+    detailed_placement
+  }
+}
+
 proc diode_met {kind distance} {
   if {$distance < 0} { return 0 }
   return [expr {$distance <= ($kind eq "gate" ? $::diode_gate_gap : $::diode_pin_reach)}]
@@ -129,8 +205,8 @@ proc diode_prefix {kind iterm} {
 # router then joins them on the upper metals.
 proc place_missing_diodes {incremental} {
   if {$incremental} { return [serve_diodes 1] }
-  # Legalising the room for one diode can push a full row along and part another gate from its diode, so the
-  # full mode repeats until a pass finds nothing missing.
+  # Legalising the room for one diode can push a full row along and part another gate from its diode, when
+  # the pairs could not stay locked, so the full mode repeats until a pass finds nothing missing.
   set total 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set served [serve_diodes 0]
@@ -174,7 +250,7 @@ proc serve_diodes {incremental} {
     set sites [expr {int(ceil(double($width) / [$site getWidth]))}]
     set cells [get_cells [dict keys $gates]]
     set_placement_padding -instances $cells -right $sites
-    detailed_placement
+    legalise_keeping_diodes $gates
     set_placement_padding -instances $cells -right 0
   }
   set added [dict create gate 0 pin 0]
@@ -189,7 +265,8 @@ proc serve_diodes {incremental} {
     }
     dict incr added $kind
   }
-  if {!$incremental && [llength $missing]} { detailed_placement }
+  # the gates just served and their new diodes are left free, since the diodes are not yet legal
+  if {!$incremental && [llength $missing]} { legalise_keeping_diodes $gates }
   puts "diodes: [dict get $added gate] added beside gates, [dict get $added pin] beside block pins"
   return [llength $missing]
 }

@@ -67,7 +67,7 @@ if {$incremental} {
   legalise_changed [expr {[info exists eco_max_move] ? $eco_max_move : ""}]
   reroute_touched 1
 } else {
-  detailed_placement
+  legalise_keeping_diodes
   place_missing_diodes 0
   check_placement -verbose
   global_route -end_incremental

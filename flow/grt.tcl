@@ -38,7 +38,7 @@ hold_scan_off
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 free_scan
 repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
+legalise_keeping_diodes
 place_missing_diodes 0
 global_connect
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
