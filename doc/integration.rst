@@ -203,6 +203,15 @@ top, where the rails are VDD_AON, VDD_MRG and VSS. VDD_MRG reaches only the
 partitions' supply pins at the top, so its map there holds one point for
 each partition.
 
+Each signal pin of ``LEVEL.lef`` carries its antenna figures: the gate
+and diffusion areas behind it, from the cells' antenna models, and the
+level's own metal on its net, layer by layer. Every gate that an input
+reaches has an antenna diode beside it in the same row, so that a wire
+drawn to the input at the level above is counted against a protected gate
+on the lowest metals (``flow/diodes.tcl``). The partition's input pins and
+the gates that its outputs drive have such diodes at the top as well, and
+so do the SRAMs' inputs that a cell drives.
+
 The sign-off extracts once, with the kit's nominal rules. The slow and
 fast SPEF files are that extraction with its capacitance unit set to
 1.12 pF and 0.88 pF, and the resistance is the same in all three.

@@ -242,16 +242,16 @@ proc serve_diodes {incremental} {
   set gates {}
   foreach need $missing {
     lassign $need kind iterm
-    if {$kind eq "gate"} { dict set gates [[$iterm getInst] getName] 1 }
+    if {$kind eq "gate"} { dict set gates [[$iterm getInst] getName] [$iterm getInst] }
   }
   if {!$incremental && [dict size $gates]} {
     set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set width [[[ord::get_db] findMaster $::antenna_diode] getWidth]
     set sites [expr {int(ceil(double($width) / [$site getWidth]))}]
-    set cells [get_cells [dict keys $gates]]
-    set_placement_padding -instances $cells -right $sites
+    # padding set on the database's cells, since names with brackets do not pass get_cells
+    dict for {name inst} $gates { dpl::set_padding_inst $inst 0 $sites }
     legalise_keeping_diodes $gates
-    set_placement_padding -instances $cells -right 0
+    dict for {name inst} $gates { dpl::set_padding_inst $inst 0 0 }
   }
   set added [dict create gate 0 pin 0]
   foreach need $missing {
