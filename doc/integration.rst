@@ -203,14 +203,16 @@ top, where the rails are VDD_AON, VDD_MRG and VSS. VDD_MRG reaches only the
 partitions' supply pins at the top, so its map there holds one point for
 each partition.
 
-Each signal pin of ``LEVEL.lef`` carries its antenna figures: the gate
-and diffusion areas behind it, from the cells' antenna models, and the
-level's own metal on its net, layer by layer. Every gate that an input
-reaches has an antenna diode beside it in the same row, so that a wire
-drawn to the input at the level above is counted against a protected gate
-on the lowest metals (``flow/diodes.tcl``). The partition's input pins and
-the gates that its outputs drive have such diodes at the top as well, and
-so do the SRAMs' inputs that a cell drives.
+Each signal pin of ``hmg_strip.lef`` carries its antenna figures: the
+gate and diffusion areas behind it, from the cells' antenna models, and
+the partition's own metal on its net, layer by layer. The top's abstract
+carries none. At both levels every gate on an input's net has an
+antenna diode beside it in the same row (within 2 um), so that
+a wire drawn to the input at the level above counts against a protected
+gate on the lowest metals (``flow/diodes.tcl``). At the top a diode also
+stands near each partition input pin and beside each gate that a
+partition output drives, and inside the partition near each SRAM input
+that a cell drives.
 
 The sign-off extracts once, with the kit's nominal rules. The slow and
 fast SPEF files are that extraction with its capacitance unit set to

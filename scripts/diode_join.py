@@ -73,7 +73,7 @@ def main():
     lines = []
     for match in re.finditer(r"^\s*- (\S+) (.*?);\s*$", nets, re.M | re.S):
         name, body = match.groups()
-        if name not in inputs or "port_diode" not in body:
+        if name not in inputs or "gate_diode" not in body:
             continue
         segments, vias = parse_net(body)
         pins = [point for lower, point in vias if lower == 0]
@@ -86,7 +86,7 @@ def main():
         counts[layer] += 1
         lines.append(f"{name} {layer}")
     if not lines:
-        sys.exit("DIODE JOIN FAIL: no input port net with a port diode in " + sys.argv[1])
+        sys.exit("DIODE JOIN FAIL: no input port net with a gate diode in " + sys.argv[1])
     with open(sys.argv[2], "w") as report:
         report.write("\n".join(lines) + "\n")
         for layer in LAYERS + ["unresolved"]:

@@ -137,12 +137,17 @@ configuration nets (record *Configuration net detours*; it ran at
 602b5eb on run 24's databases, and the current layout does not need
 it), and `make
 diode-join` lists the lowest metal on which each partition input's diode
-joins its gate.
+joins its gate. `make diode-check` counts, on both final databases, every
+gate on an input port, partition pin, gate that a partition output drives
+and SRAM input that a cell drives, and fails when one has no antenna
+diode on its net (`flow/diodes.tcl` puts them in); `make signoff` runs
+it.
 
 Each own check has a target that shows it failing on a damaged input:
 `make check-refuses flow-refuses clock-check-refuses sim-refuses
 sim-reset-crossing-refuses spef-compare-refuses flat-timing-refuses ir-total-refuses
-clamp-check-refuses handoff-refuses antenna-strict-refuses`.
+clamp-check-refuses handoff-refuses antenna-strict-refuses
+diode-check-refuses`.
 
 ## Release 1.1
 
