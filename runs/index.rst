@@ -362,6 +362,16 @@ deck on the GDS.
      - 0
      - 0
      - 562,704
+   * - 34
+     - 0c29425
+     - both levels, the top's figures at global route
+     - ``make signoff`` from a clean clone with antenna diodes beside gates and block pins: partition final (ECO +0.221 / +0.080 ns, its sign-off apart passed all but ``record``); top routed clean in 4,079 s and stopped in its ECO's first detailed route (623 violations after nine iterations)
+     - -0.242
+     - -4.299
+     - +0.067
+     - 0
+     - 
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -372,8 +382,8 @@ the top's placement and grid* (runs 15 to 17) and *The top routed on bands
 sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
 and 24) and *Release 1.1* (runs 25 to 29) and *Reset crossings and corner
-parasitics* (run 30) and *Writes cut by the register reset* (runs 31
-to 33), with *Configuration net detours*
+parasitics* (run 30), *Writes cut by the register reset* (runs 31
+to 33) and *Antenna diodes beside gates and block pins* (run 34), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

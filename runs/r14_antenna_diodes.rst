@@ -1,0 +1,157 @@
+Antenna diodes beside gates and block pins
+==========================================
+
+Run 34 lays both levels out again with antenna diodes beside every gate
+and block pin whose metal the stricter antenna deck counts from outside
+the level.
+
+Cause
+-----
+
+In run 33 the stricter deck (``make antenna-strict``) counted the top's
+Metal4 against one gate inside ``u_strip1`` at a ratio of 247.3, against
+the 220 that may stand. By position the gate is the partition's hold
+buffer ``hold8670`` on ``tap_data[20]``, with no diode beside it; the
+port diode of that net lay 21 um east and 30 um south. The partition put
+its port diodes in once, in its global route, beside the gates that stood
+on its input nets then. A gate that a later repair put on such a net had
+none, and a full legalising could push a port diode along a full row away
+from its gate. The deck counts a diode only from the metal that joins it,
+so a diode that the router joins on Metal5 protects nothing on Metal4.
+How ``hold8670`` came onto the net was not traced.
+
+Fix
+---
+
+``flow/diodes.tcl`` lists every place that needs a diode:
+
+- each gate on one of the level's input ports, at both levels, since each
+  level is a hardened block to the one above it;
+- each input pin of a partition, at the top;
+- each gate that a partition output drives, at the top;
+- each SRAM input that a cell drives (not a tie cell), in the partition,
+  since the SRAM's own wire takes up to 41% of the limit.
+
+A gate's diode counts as beside it when it stands in the same row within
+2 um; a pin's when it stands within 25 um of the pin. The global route
+serves the list before it routes and again after its repairs, and the
+partition's full ECO round serves it after legalising its repairs. Each
+gate without a diode beside it gets room on its right by placement
+padding, and the diode goes into that room. Every legalising after the
+diodes are in locks each gate with its diode beside it, so that it cannot
+push a full row along and part them; a pair with a cell that overlaps
+another locked cell (a resized gate) stays free, and a legalising that
+fails so runs again with every cell free. The full mode repeats until a
+pass adds nothing. A block pin gets a diode only when its net has none,
+since in the rows before the SRAMs' pins a second diode lands as far
+away as the first. An incremental ECO round adds a diode for each gate
+that it added or resized and for each net without one, and its own
+legalising of new cells places them.
+
+The finish stage fails when a gate or pin has no diode on its net
+(``reports/diodes.rpt`` lists every one that is not beside its diode).
+``make diode-check`` runs the same count on both final databases, and
+``make diode-check-refuses`` takes the diodes off one input port's net in
+a copy of the partition, which must fail; ``make signoff`` runs both.
+
+The partition's ECO now sets ``eco_slew_buffer`` and runs up to three
+rounds: its second round stopped in the first try below when it had to
+buffer after a driver of the largest size, and a third round repairs
+what the second's reroute leaves.
+
+Tries that were stopped
+-----------------------
+
+Run 34 is ``make signoff`` from a clean clone in a new build folder. The
+machine had been replaced, so every stage ran from synthesis. Four tries
+stopped before the top's detailed route, each on a fault of the new code,
+and each fix is its own commit:
+
+- dca4f4a: the partition's second ECO round found 44 electrical
+  violations (SRAM BIST data inputs at 0.65 ns against 0.60 ns) and
+  stopped on the unset ``eco_slew_buffer``. Serving a block pin again
+  whenever its diode stood over 25 um away had put 981 diodes on the 540
+  SRAM input nets by then.
+- 790f0cf: the final partition had 58 of its 228 port gates with a diode
+  beside them. The ECO's legalising of its 68 hold buffers, after the
+  diodes were served, pushed full rows along: ``gate_diode_233`` moved
+  63 um east of ``input3975`` on ``cfg_coef0[13]``.
+- 0f10896: each pass's padded legalising parted other pairs, and the
+  global route's four passes added 197, 22, 161 and 30 diodes.
+- e71e353: the partition passed; at the top, placement padding named
+  the clamp gates through ``get_cells``, which does not take their names
+  with brackets, and the stage failed on the timer's warnings.
+
+Run 34
+------
+
+Run 34 is ``make signoff`` from a clean clone of 0c29425 (``build/`` a
+link to a new folder; the stages up to the partition's clock tree and
+the top's placement were kept from the first try by their content keys).
+
+The partition's global route put 230 diodes beside gates and 540 beside
+SRAM pins before routing, and 54 and 9 after its repairs, with setup at
+-0.075 ns (TNS -0.732 ns) and hold at -0.034 ns on the routing estimate.
+Its ECO served one more gate, and its three rounds read::
+
+    before setup -0.170 ns
+    before hold -0.078 ns
+    round2 setup 0.221 ns
+    round2 hold 0.065 ns
+    eco: round 2, 8 cells new, resized or moved, 20 nets touched, 0 wires removed
+    round3 setup 0.221 ns
+    round3 hold 0.080 ns
+    eco: round 3, 0 cells new or resized
+    after setup 0.221 ns
+    after hold 0.080 ns
+
+The finish stage counted every one of the 228 port gates with a diode
+beside it, and 308 of the 540 SRAM pins with a diode within 25 um; the
+other 232 have theirs 25 to 113 um away. The partition's GDS has MD5
+056213b0...; the stricter deck on that GDS alone (a scratch run, topcell
+``hmg_strip``, 7 minutes) found no marker.
+
+The partition's sign-off was also run apart, with its own output folder,
+on the fourth try's partition, whose GDS has the same MD5 as run 34's.
+Every check passed but ``record``, since its setup slack (+0.221 ns, hold
++0.055 ns, 78.59 mW) is not within 2% of the +0.364 ns that
+``runs/signoff.csv`` holds; ``make signoff`` runs the sign-off with
+``--record``, which writes the new figures. ``make diode-check``'s script
+passed on the final partition, and on a copy with the one diode of
+``bist_start`` taken off it failed with ``FLOW FAIL: diodes: 1 needs
+without a diode on their net``.
+
+The top's global route put 365 diodes beside gates and 912 beside
+partition pins before routing, 29 more in its second pass and none in a
+third, and 39 after its repairs. It had no overflow and read setup
+-0.242 ns (TNS -4.299 ns) and hold +0.067 ns on the routing estimate,
+against -0.082 ns (TNS -1.195 ns) and +0.059 ns in runs 31 to 33. The
+worst paths run from ``u_power.isolate_reg`` through the clamps into the
+output FIFOs (``u_out_fifo3.hgt_data[0]_reg``, -0.242 ns); why they are
+slower than before was not traced. Detailed routing ended clean in
+4,079 s. The ECO read before its first round::
+
+    before setup -0.893 ns
+    before hold -0.069 ns
+    before electrical violations 25
+    eco: 25 drivers sized up for edges over 0.85 ns
+    eco: 8 nets buffered after a driver of the largest size
+    diodes: 42 added beside gates, 0 beside block pins
+    eco: round 1, 278 cells new, resized or moved, 474 nets touched, 405 wires removed
+
+Setup repair reported that it could not repair every violation
+(RSZ-0062). The first round's detailed route went from 2,689 violations
+after its second iteration to 623 after its ninth, about an hour in,
+and run 34 was stopped there. The top's ECO, its final database and GDS,
+both sign-off runs of ``make signoff``, flat timing, the flat clock
+check, the netlist simulations and the stricter deck on the final GDS
+did not run.
+
+The stricter deck was run on a scratch GDS streamed from the top's
+routed DEF before its ECO (``9_route.def``, 16 minutes): 539 markers,
+301 over 220, worst 676.8 on Metal3 at ``output388``. The markers lie on
+top-level gates (register file flops, output buffers, wire buffers) whose
+drivers join their nets only above the marked layer. The ECO's antenna
+rounds, which run check_antennas and repair_antennas after each detailed
+route, had not run on that layout, and run 33's deck was not run at that
+stage, so the figure is not compared with run 33's final 18 markers.

@@ -10,23 +10,33 @@ built in IHP SG13G2 at 140 MHz as a top (`jadraque_hmg`, on VDD_AON) and four
 identical partitions (`hmg_strip`, on the switched rail VDD_MRG), with 16
 SRAMs.
 
-**Status.** Signed off at both levels on the current RTL: run 33
-(`make signoff` on cb01646) gave SIGNOFF PASS for the partition and the
-top. Two of the project's own checks miss: flat timing misses setup by
-0.130 ns at the slow corner (`signoff/pending`), and the stricter antenna
-deck finds one gate inside `u_strip1` at a ratio of 247.3 against the
-project's 220 (open items). `make signoff` therefore exited 2. The
-register file was changed after run 30 so that a fall of `s_axi_aresetn`
-cannot split a register that the core reads, and run 33 laid the top out
-again on it (record *Writes cut by the register reset*). The partition is
-unchanged and its GDS has the same MD5 as release 1.1's. Release 1.1 (tag
-`release-1.1`, run 29) was signed off with flat timing, the flat clock
-check and the partition's timing views on the nominal extraction, and
-before the reset crossings between the register file and the core were
-mended. Release 1.0 (119f864, run 24) was not signed off. The runs records
-*Writes cut by the register reset* (runs 31 to 33), *Reset crossings and
-corner parasitics* (run 30), *Release 1.1* (runs 25 to 29) and *Release
-1.0* (runs 23 and 24) give the figures.
+**Status.** The current flow is not signed off. It now puts an antenna
+diode beside every gate on a level's input ports, near every partition
+input pin and SRAM input that a cell drives, and beside every gate that a
+partition output drives, and keeps each gate's diode beside it through
+the later repairs (`flow/diodes.tcl`; runs record *Antenna diodes beside
+gates and block pins*). Run 34 (`make signoff` from a clean clone of
+0c29425) built the partition with it: the partition's sign-off, run
+apart on the same GDS, passed every check but `record`, since its setup
+slack moved from the recorded +0.364 ns to +0.221 ns. The top routed
+clean, and run 34 was stopped in the top's ECO, so neither the top's
+sign-off nor the stricter antenna deck has run on the new layout. Run 33
+(`make signoff` on cb01646, the flow before the diodes) signed off both
+levels on the current RTL, and the table gives its figures unless a row
+names run 34; two of the project's own checks missed in it: flat timing
+by 0.130 ns at the slow corner (`signoff/pending`), and the stricter
+antenna deck on one gate inside `u_strip1` at a ratio of 247.3 against
+220. The register file was changed after run 30 so that a fall of
+`s_axi_aresetn` cannot split a register that the core reads (record
+*Writes cut by the register reset*). Release 1.1 (tag `release-1.1`, run
+29) was signed off with flat timing, the flat clock check and the
+partition's timing views on the nominal extraction, and before the reset
+crossings between the register file and the core were mended. Release
+1.0 (119f864, run 24) was not signed off. The runs records *Antenna
+diodes beside gates and block pins* (run 34), *Writes cut by the register
+reset* (runs 31 to 33), *Reset crossings and corner parasitics* (run 30),
+*Release 1.1* (runs 25 to 29) and *Release 1.0* (runs 23 and 24) give the
+figures.
 
 ![Routed top: the four partitions in brown, the top's cells in blue in the bands, the channels and the west region](runs/jadraque_hmg_final.png)
 
@@ -44,7 +54,7 @@ corner parasitics* (run 30), *Release 1.1* (runs 25 to 29) and *Release
 | Clock skew | at most 0.7 ns, flat | 0.678 ns slow, 0.300 ns fast, each corner's extraction | run 33, `make clock-check` |
 | Static IR drop | 0.8% in each level at workload power; 2% over both levels at 1.25 times | partition VDD 0.69%, VSS 0.35%; top VDD_AON 0.44%, VDD_MRG 0.25%, VSS 0.77%; both levels at 1.25 times: VDD_MRG 1.168%, VSS 1.401%, VDD_AON 0.552% | run 33: sign-off of each level, `make ir-total` |
 | Slew, slow corner | 1 ns (0.5952 ns at SRAM inputs) | both levels met: partition worst 0.506 ns at an SRAM input, top worst 0.858 ns at `block_diode_461/A` | run 33, sign-off |
-| Antennas | check_antennas clean; the stricter deck at most 220 | both levels pass check_antennas; stricter deck on the top's final GDS: 18 markers, 8 over 220 (missed), all from one gate inside `u_strip1` at 247.3 on Metal4 and above; worst elsewhere 205.6 (one gate inside `u_strip0`) | run 33, sign-off and `make antenna-strict` |
+| Antennas | check_antennas clean; the stricter deck at most 220 | both levels pass check_antennas; stricter deck on the top's final GDS: 18 markers, 8 over 220 (missed), all from one gate inside `u_strip1` at 247.3 on Metal4 and above; worst elsewhere 205.6 (one gate inside `u_strip0`). Run 34: the partition's GDS alone has no marker; the top's final GDS was not reached | run 33, sign-off and `make antenna-strict`; run 34, the deck on the partition's GDS |
 | DRC, LVS | clean | both levels 0 markers, LVS clean | run 33, sign-off |
 | Power | | 78.54 mW a partition over the full-rate window; 350.1 mW the whole block | run 33, sign-off |
 | Netlist simulations | scan shift through every chain; no unknown control output after reset; outputs known through power-off; BIST passes | sign-off netlist simulation 22 of 22 items at the partition and 24 of 24 at the top; `make sims-final` passes scan, unknowns after reset, power-off and BIST on both levels' final netlists | run 33 |
@@ -199,15 +209,29 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 ## Open items
 
-- The stricter antenna deck (`make antenna-strict`) fails on the top's
-  final GDS of run 33: one gate inside `u_strip1`, under its north edge
-  at (2,358.86, 1,140.55) um, reaches 247.3 on Metal4 and each layer
-  above, against the project's 220 (8 of 18 markers). By position it is
-  the partition's hold buffer `hold8670` on `tap_data[20]`, whose port
-  diode lies 21 um east and 30 um south of it, and the top's net
-  `strip1_data[20]` is one that the ECO's first round rerouted. The deck
-  did not run in runs 31 and 32. No fix was made, and check_antennas passes in both sign-offs.
-  Which wiring of the net the deck counts was not traced.
+- The current flow's layout is not signed off, and whether the diodes
+  clear the stricter antenna deck at the top is not known. Run 34 was
+  stopped in the top's ECO, whose first detailed route had 623
+  violations left after nine iterations; the build folder keeps the
+  top's routed database, and `make signoff` goes on from the top's ECO.
+  In run 33 the deck counted the top's Metal4 against one gate inside
+  `u_strip1` at 247.3 (8 of 18 markers over 220), by position the
+  partition's hold buffer `hold8670` on `tap_data[20]`, with no diode
+  beside it; how it came onto the net was not traced.
+- In run 34 the top's global route read setup -0.242 ns (TNS -4.299 ns)
+  where runs 31 to 33 read -0.082 ns, worst from `u_power.isolate_reg`
+  through the clamps into the output FIFOs, and its ECO's first round
+  could not repair every setup violation (RSZ-0062). Why those paths
+  are slower with the diodes was not traced.
+- On a scratch GDS of run 34's routed top before its ECO, the stricter
+  deck found 539 markers, 301 over 220 (worst 676.8 on Metal3 at the
+  output buffer `output388`), on top-level gates whose drivers join their
+  nets only above the marked layer. The ECO's antenna rounds had not run
+  on that layout; whether they clear such gates was not checked.
+- In run 34, 232 of the partition's 540 SRAM input pins have their
+  nearest diode 25 to 113 um away (median 36.8 um), since the rows before
+  the SRAMs' pins are full; the deck on the partition's GDS found no
+  marker.
 - Flat timing misses setup by 0.130 ns (TNS -0.486 ns) at the slow corner
   in func, off and bist, now that it reads each corner's extraction (run
   33, `signoff/pending`). The worst path is `tap1_valid` into
@@ -215,12 +239,12 @@ runs record *Release 1.0* holds the verdicts and figures.
   the mean arrival that the tap inputs' budget counts from. The top's ECO
   repairs on the partitions' timing views, where it read +0.098 ns, and
   does not see that mean.
-- Run 33 ran in the working tree, not in a clean clone, in run 31's
-  build folder: the partition was rebuilt from its ECO and the top from
-  its clock tree, and the stages before them were kept by their content
-  keys (runs 31 and 32, the latter from a clean clone, built the same
-  partition GDS and the same routed top). The top's sign-off margin in
-  setup is +0.031 ns.
+- Run 33, the last run signed off at both levels, ran in the working
+  tree, not in a clean clone, in run 31's build folder: the partition was
+  rebuilt from its ECO and the top from its clock tree, and the stages
+  before them were kept by their content keys (runs 31 and 32, the latter
+  from a clean clone, built the same partition GDS and the same routed
+  top). The top's sign-off margin in setup was +0.031 ns.
 - A command written in the two `s_axi_aclk` cycles before
   `STATUS.CORE_RESET` rises can reach the core in reset and be lost
   without `CMD_ERROR` (design review C3).
