@@ -365,7 +365,7 @@ deck on the GDS.
    * - 34
      - 0c29425
      - both levels, the top's figures at global route
-     - ``make signoff`` from a clean clone with antenna diodes beside gates and block pins: partition final (ECO +0.221 / +0.080 ns, its sign-off apart passed all but ``record``); top routed clean in 4,079 s and stopped in its ECO's first detailed route (623 violations after nine iterations)
+     - ``make signoff`` from a clean clone with antenna diodes beside gates and block pins: partition final (ECO +0.221 / +0.080 ns, its sign-off apart passed all but ``record``); top routed clean in 4,079 s and stopped in its ECO's first detailed route (528 violations after ten iterations)
      - -0.242
      - -4.299
      - +0.067

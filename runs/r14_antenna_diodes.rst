@@ -128,7 +128,10 @@ third, and 39 after its repairs. It had no overflow and read setup
 against -0.082 ns (TNS -1.195 ns) and +0.059 ns in runs 31 to 33. The
 worst paths run from ``u_power.isolate_reg`` through the clamps into the
 output FIFOs (``u_out_fifo3.hgt_data[0]_reg``, -0.242 ns); why they are
-slower than before was not traced. Detailed routing ended clean in
+slower than before was not traced. From the clock tree's database to the
+global route's, 33 of the 116 clamp cells moved over 5 um (at most
+48.9 um) and 46 of the 261 input buffers (at most 43.6 um), by padding
+and repair together; run 33's moves were not measured. Detailed routing ended clean in
 4,079 s. The ECO read before its first round::
 
     before setup -0.893 ns
@@ -140,9 +143,10 @@ slower than before was not traced. Detailed routing ended clean in
     eco: round 1, 278 cells new, resized or moved, 474 nets touched, 405 wires removed
 
 Setup repair reported that it could not repair every violation
-(RSZ-0062). The first round's detailed route went from 2,689 violations
-after its second iteration to 623 after its ninth, about an hour in,
-and run 34 was stopped there. The top's ECO, its final database and GDS,
+(RSZ-0062). The first round's detailed route went from 15,731
+violations after its first iteration to 3,117, 2,689, 1,520, 1,222,
+1,036, 910, 833, 623 and 528 after its tenth, 75 minutes in, and run 34
+was stopped in its eleventh. The top's ECO, its final database and GDS,
 both sign-off runs of ``make signoff``, flat timing, the flat clock
 check, the netlist simulations and the stricter deck on the final GDS
 did not run.

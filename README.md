@@ -211,8 +211,8 @@ runs record *Release 1.0* holds the verdicts and figures.
 
 - The current flow's layout is not signed off, and whether the diodes
   clear the stricter antenna deck at the top is not known. Run 34 was
-  stopped in the top's ECO, whose first detailed route had 623
-  violations left after nine iterations; the build folder keeps the
+  stopped in the top's ECO, whose first detailed route had 528
+  violations left after ten iterations; the build folder keeps the
   top's routed database, and `make signoff` goes on from the top's ECO.
   In run 33 the deck counted the top's Metal4 against one gate inside
   `u_strip1` at 247.3 (8 of 18 markers over 220), by position the
