@@ -61,7 +61,7 @@ figures.
 | RTL coverage | 90% of lines and branches | top 99.3% lines, 98.4% branches; partition 100% lines, 99.3% branches | run 33, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 18 of 20; partition 26 of 30 with 1 set aside, 19 of 20 | run 33, sign-off |
 
-**RTL freeze.** The RTL was frozen at commit 1949101. Two changes came
+**RTL freeze.** The RTL was frozen at commit 1949101. Three changes came
 after it, each built by a new run of the flow rather than an ECO. In
 462d8a9 the tap FIFO and the alignment controller compare the row's
 successor with the frame height instead of the row with the frame height
@@ -70,7 +70,10 @@ off the top's worst path (runs record, *Worst path*). From bcf03c5 to
 2f97bfd the reset synchronisers and the register file's reset were
 changed so that neither reset reaches the other clock domain except as
 timed data (runs record *Reset crossings and corner parasitics*, design
-review C1 to C5).
+review C1 to C5). In a96ae5c the register file takes each AXI handshake
+into a register at its edge and applies the transfer at the next edge, so
+that a fall of `s_axi_aresetn` cannot split a register that the core reads
+(runs record *Writes cut by the register reset*).
 
 ## Layout of the repository
 
