@@ -21,11 +21,12 @@ set eco_slew_sizing 0.85
 set eco_reroute incremental
 set eco_slew_buffer sg13g2_buf_8
 # The first round gives a resized cell that legalising moves over 40 um its former master back in its
-# former place, and a later round buffers its net. In the tap FIFOs' rows of the north band, 86% to 96%
-# full on the routed top, the first round otherwise moved 52 resized cells over 40 um (at most 288.5 um),
-# and the detailed route of the 474 nets that it touched still had 82 violations after twelve iterations
-# and over three hours. On run 26's route the same bound left the flow's setup at -0.461 ns after the
-# first round (+0.135 ns without); each later round repairs setup where it is missed.
+# former place, and a later round buffers its net. On run 34's routed top, twelve of the north band's
+# 250 um bins, three over each partition, are 73% to 96% full (the others at most 37%), and the first round
+# otherwise moved 52 resized cells over 40 um there (at most 288.5 um); the detailed route of the 474 nets
+# that it touched still had 82 violations after twelve iterations and over three hours. On run 26's route
+# the same bound left the flow's setup at -0.461 ns after the first round (+0.135 ns without); each later
+# round repairs setup where it is missed.
 set eco_max_move 40
 # Up to three more rounds repair what a round's reroute left (run 26: 8 pins over 1 ns and a hold miss of
 # 19 ps at the sign-off, after one round). A later round legalises a resized cell within 40 um or gives it
