@@ -72,7 +72,12 @@ set sync_first_stages {*.first_stage_reg *u_reset_sync.stage\[0\]_reg *u_core_re
 
 # placement
 # At 0.65 the bands filled so far that global routing after the clock tree found 81,465 overflows; at 0.60, 789.
-set place_density 0.60
+# At 0.60 the north band's 250 um bins over the tap FIFOs were 55% to 76% full after placement and up to 91%
+# after the global route's repairs and diodes (cell area over the band's rows), and the ECO's detailed route
+# did not converge there. At 0.50 (a scratch run from the same floorplan to the global route, 4 threads) the
+# same bins are 53% to 66% and up to 81%, the global route has no overflow, and its setup slack is -0.085 ns
+# (TNS -0.156 ns) where 0.60 gave -0.242 ns (TNS -4.299 ns).
+set place_density 0.50
 set unit_regions flow/regions_jadraque_hmg.tcl
 # Wire length alone, with each unit held to its region. Routability mode gave up with 77% of tiles over
 # (GPL-0089) in the thin bands, and timing-driven mode stops in its buffering (RSZ-2008) on a net that
