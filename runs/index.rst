@@ -372,6 +372,36 @@ deck on the GDS.
      - 0
      - 
      - 
+   * - 35
+     - d3093e5
+     - jadraque_hmg, before its ECO
+     - ``make signoff`` from a clean clone in run 34's build folder: the top's ECO repeated run 34's first round, whose detailed route had 82 violations after twelve iterations (4 h 10 min in all); stopped
+     - -0.893
+     - 
+     - -0.069
+     - 
+     - 
+     - 
+   * - 36
+     - 74e3859
+     - jadraque_hmg
+     - ``make signoff`` from a clean clone with the ECO's first round bounding a resized cell's move to 40 um: the top's global route again (only an ECO setting changed in its key); stopped in the detailed route once a scratch ECO with the bound had stalled at 79 violations
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 37
+     - e287fd3
+     - jadraque_hmg, at global route
+     - ``make signoff`` from a clean clone with the top placed at density 0.50 (a scratch run at 0.50 read -0.085 ns, TNS -0.156 ns, hold +0.076 ns and no overflow at the global route); the top's global route, then stopped in its detailed route
+     - -0.085
+     - -0.090
+     - +0.075
+     - 0
+     - 
+     - 
 
 Each run that decided something has a record beside this table: *Trial
 synthesis* (run 1), *Placement* (runs 2 to 5 and 7), *First routed
@@ -383,7 +413,7 @@ sized by their traffic* (runs 18 and 19) and *The top's grid, and repair
 on the sign-off's extraction* (runs 20 to 22) and *Release 1.0* (runs 23
 and 24) and *Release 1.1* (runs 25 to 29) and *Reset crossings and corner
 parasitics* (run 30), *Writes cut by the register reset* (runs 31
-to 33) and *Antenna diodes beside gates and block pins* (run 34), with *Configuration net detours*
+to 33) and *Antenna diodes beside gates and block pins* (runs 34 to 37), with *Configuration net detours*
 beside it. Sign-off figures of runs 8, 9,
 12 and 15 are the whole ``signoff run`` on the routed partition, with the
 sign-off's own extraction.

@@ -3,7 +3,8 @@ Antenna diodes beside gates and block pins
 
 Run 34 lays both levels out again with antenna diodes beside every gate
 and block pin whose metal the stricter antenna deck counts from outside
-the level.
+the level. Runs 35 to 37 work on the top's ECO, whose first round
+now bounds a resized cell's move, and on the top's placement density.
 
 Cause
 -----
@@ -159,3 +160,114 @@ drivers join their nets only above the marked layer. The ECO's antenna
 rounds, which run check_antennas and repair_antennas after each detailed
 route, had not run on that layout, and run 33's deck was not run at that
 stage, so the figure is not compared with run 33's final 18 markers.
+
+Which nets the deck marks before the ECO
+----------------------------------------
+
+``check_antennas`` on run 34's routed top (``9_route.odb``, a scratch
+session) reports 38 nets over the ratio. The deck's 539 markers on the
+same layout lie on 39 gates (two gate stripes each, repeated from the
+marked layer up to TopMetal2), and every one of those gates is on one of
+the 38 nets: ``output388`` on ``net681`` at 676.8, register file flops
+on their ``D`` nets, two shadow multiplexers on ``cfg_coef0[12]`` and
+``cfg_coef0[14]``. So on the top's own nets the deck and
+``check_antennas`` agree there, and the ECO's antenna rounds, which
+repair what ``check_antennas`` reports after each detailed route, are
+aimed at those nets. Whether they clear them has still not been seen.
+
+Run 35: the ECO's first round did not converge
+----------------------------------------------
+
+Run 35 is ``make signoff`` from a clean clone of d3093e5 in run 34's
+build folder, so it began at the top's ECO. The ECO is deterministic and
+repeated run 34's first round (278 cells, 474 nets). Its detailed route
+read 13,426 violations after its first iteration, then 3,117, 2,689,
+1,520, 1,222, 1,036, 910, 833, 623, 528, 88 and 82 after its twelfth.
+The iterations took 5 to 42 minutes each; in the eleventh and twelfth
+the router used about one core (CPU time close to elapsed time), one
+worker running alone. The thirteenth iteration
+ran 45 minutes without finishing, and run 35 was stopped, 4 hours 10
+minutes after it began.
+
+Cause. Legalising after the first round's repairs keeps every unchanged
+cell in place and looks for a gap for each new or resized cell. Of the
+first round's 167 resized or moved cells, 52 moved over 40 um, at most
+288.5 um (``u_tap_fifo1.strip_data[15]_reg``, sized from
+``sdfrbpq_1`` to ``sdfrbpq_2``); 22 of them are cells of the tap FIFOs
+and 29 are buffers. Each drags all its nets along. Of the 474 nets that
+the round touched, 405 stand on the routed top (the rest are new); 355 of them reach into the north band, 300 have
+the middle of their cells' box there, and 94 span over 500 um. Twelve
+of the north band's 250 um bins, three over each partition, are 73% to
+96% full (cell area over cell and filler area), and the others at most
+37%; the cells that
+moved far stand in them. Those figures are from ``9_route.odb`` of run
+34, read in a scratch session; run 33's database was not kept, so the
+fill of the same rows before the diodes is not known.
+
+Fix. The top's ECO now sets ``eco_max_move 40`` for its first round
+(``flow/route_jadraque_hmg.tcl``): a resized cell that legalising moves
+over 40 um gets its former master back in its former place, and a later
+round buffers its net. The later rounds had the same bound already.
+
+A scratch ECO with the bound, on run 34's routed top, put 60 resized
+cells back, changed 218 cells, touched 375 nets and removed 306 wires
+(against 474 and 405), and its largest move was 124.5 um (a new cell,
+which the bound does not cover). Its first detailed route read 3,601
+violations after its first iteration, then 740, 613, 209, 148, 111, 102
+and 79 after its eighth, in 1 to 13 minutes each; its ninth iteration
+then ran over 40 minutes with one worker alone, as run 35's had, and the
+scratch run was stopped. A second scratch ECO, the same but writing the
+router's violations after each iteration, placed them: at its second
+and third iterations (740 and 613) the 100 um squares with the most lie
+in the north band over the tap FIFOs, at x 800 to 1,000, 2,000 to
+2,300, 3,200 to 3,500 and 4,400 to 4,600 um.
+
+The bound takes the far moves out but leaves the ECO's new and resized
+cells in rows with little room, so the fill itself is the cause.
+
+Placement density
+-----------------
+
+Up to run 36 the top was placed at a density of 0.60 inside its unit
+regions. Placed databases hold no fillers, so here the fill is cell area
+over the band's height inside its margins times the bin's width, which
+reads lower than the count against fillers above (68% to 91% on the
+routed top where that reads 73% to 96%). The twelve bins were 55% to
+76% full after placement and 68% to 91% after the global route (its
+repairs, the clock tree's buffers and the diodes); the north regions as a whole hold 41% to 44% at global
+placement. A scratch run of the top at 0.50, from run 34's floorplan
+through global placement, placement, the clock tree and the global
+route at 4 threads, gave:
+
+=========================  ===============  ===============
+                           0.60 (run 34)    0.50 (scratch)
+=========================  ===============  ===============
+bins after placement       55% to 76%       53% to 66%
+bins after global route    68% to 91%       68% to 81%
+overflow at gplace         446              593
+place setup (ideal)        +0.084 ns        +0.058 ns
+global route overflow      0                0
+global route setup         -0.242 ns        -0.085 ns
+global route TNS           -4.299 ns        -0.156 ns
+global route hold          +0.067 ns        +0.076 ns
+=========================  ===============  ===============
+
+The top is now placed at 0.50 (``flow/jadraque_hmg.tcl``). That setting
+is in the top's synthesis key, so every stage of the top runs again.
+
+Runs 36 and 37
+--------------
+
+Run 36 is ``make signoff`` from a clean clone of 74e3859, with the bound;
+it ran the top's global route and was stopped in the detailed route when
+the scratch ECO with the bound stalled and the scratch placement at 0.50
+had been judged. Run 37 is ``make signoff`` from a clean clone of
+e287fd3, with the bound and the new density; it began at the top's
+synthesis. Its global route, at 8 threads, put 365 diodes beside gates
+and 912 beside partition pins before routing, 20 more in a second pass,
+and 22 after its repairs, and read setup -0.085 ns (TNS -0.090 ns) and
+hold +0.075 ns, with no overflow; run 37 was stopped in
+the top's detailed route, so that the work could land. No layout of the
+current flow has reached the top's ECO, and neither the top's sign-off
+nor the stricter deck has run on it.
+

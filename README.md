@@ -19,8 +19,16 @@ gates and block pins*). Run 34 (`make signoff` from a clean clone of
 0c29425) built the partition with it: the partition's sign-off, run
 apart on the same GDS, passed every check but `record`, since its setup
 slack moved from the recorded +0.364 ns to +0.221 ns. The top routed
-clean, and run 34 was stopped in the top's ECO, so neither the top's
-sign-off nor the stricter antenna deck has run on the new layout. Run 33
+clean, and run 34 was stopped in the top's ECO. Run 35 went on from
+there and was stopped when the ECO's first detailed route still had 82
+violations after twelve iterations. The ECO's first round now bounds a
+resized cell's move to 40 um, and the top is placed at a density of 0.50
+instead of 0.60 (runs record *Antenna diodes beside gates and block
+pins*). Run 37 (`make signoff` from a clean clone of e287fd3) read setup
+-0.085 ns (TNS -0.090 ns) and hold +0.075 ns on the top's global route,
+with no overflow, and was stopped in the top's detailed route. Neither
+the top's sign-off nor the stricter antenna deck has run on the new
+layout. Run 33
 (`make signoff` on cb01646, the flow before the diodes) signed off both
 levels on the current RTL, and the table gives its figures unless a row
 names run 34; two of the project's own checks missed in it: flat timing
@@ -33,7 +41,7 @@ antenna deck on one gate inside `u_strip1` at a ratio of 247.3 against
 partition's timing views on the nominal extraction, and before the reset
 crossings between the register file and the core were mended. Release
 1.0 (119f864, run 24) was not signed off. The runs records *Antenna
-diodes beside gates and block pins* (run 34), *Writes cut by the register
+diodes beside gates and block pins* (runs 34 to 37), *Writes cut by the register
 reset* (runs 31 to 33), *Reset crossings and corner parasitics* (run 30),
 *Release 1.1* (runs 25 to 29) and *Release 1.0* (runs 23 and 24) give the
 figures.
@@ -213,10 +221,15 @@ runs record *Release 1.0* holds the verdicts and figures.
 ## Open items
 
 - The current flow's layout is not signed off, and whether the diodes
-  clear the stricter antenna deck at the top is not known. Run 34 was
-  stopped in the top's ECO, whose first detailed route had 528
-  violations left after ten iterations; the build folder keeps the
-  top's routed database, and `make signoff` goes on from the top's ECO.
+  clear the stricter antenna deck at the top is not known. No layout
+  of the current flow (placement density 0.50, the ECO's 40 um bound)
+  has reached the top's ECO. A scratch ECO with the bound alone, on run
+  34's routed top, stalled at 79 violations after eight iterations; a
+  second one that wrote the router's violations put most of them in the
+  north band's fullest rows, over the tap FIFOs. The effect of the lower
+  density on the ECO has not been seen. The build folder keeps run 37's
+  global route, and `make signoff` goes on from the top's detailed
+  route.
   In run 33 the deck counted the top's Metal4 against one gate inside
   `u_strip1` at 247.3 (8 of 18 markers over 220), by position the
   partition's hold buffer `hold8670` on `tap_data[20]`, with no diode
@@ -225,12 +238,15 @@ runs record *Release 1.0* holds the verdicts and figures.
   where runs 31 to 33 read -0.082 ns, worst from `u_power.isolate_reg`
   through the clamps into the output FIFOs, and its ECO's first round
   could not repair every setup violation (RSZ-0062). Why those paths
-  are slower with the diodes was not traced.
+  are slower with the diodes was not traced. At placement density 0.50,
+  which the flow now uses, run 37's global route read -0.085 ns (TNS
+  -0.090 ns).
 - On a scratch GDS of run 34's routed top before its ECO, the stricter
   deck found 539 markers, 301 over 220 (worst 676.8 on Metal3 at the
-  output buffer `output388`), on top-level gates whose drivers join their
-  nets only above the marked layer. The ECO's antenna rounds had not run
-  on that layout; whether they clear such gates was not checked.
+  output buffer `output388`), on 39 top-level gates, each on one of the
+  38 nets that `check_antennas` reports on the same database. The ECO's
+  antenna rounds repair what `check_antennas` reports; whether they
+  clear these gates has not been seen, since no ECO has finished.
 - In run 34, 232 of the partition's 540 SRAM input pins have their
   nearest diode 25 to 113 um away (median 36.8 um), since the rows before
   the SRAMs' pins are full; the deck on the partition's GDS found no
